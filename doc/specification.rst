@@ -1,0 +1,296 @@
+.. =====================================================================
+.. specification.rst: Creuse-HA home agent specification
+.. =====================================================================
+
+===========================
+Creuse-HA specification
+===========================
+
+1. Design
+=========
+
+Creuse-HA is the directory home agent of one tile of a coherent
+accelerator mesh. It checks each request against a world-ID permission
+table, steers it by address hash to one of four home slices, tracks it
+until its forwards and memory round trip complete, and answers the
+requester. Line data never enters the block. The chip holds 16 such
+blocks, 64 home slices in all.
+
+The block is built in ASAP7 at 850 MHz (1.1765 ns). The top level,
+``creuse_ha``, holds four copies of the hardened partition ``ha_slice``
+(``u_slice0`` to ``u_slice3``) and two spill SRAMs. Each slice holds one
+quarter of the directory in four SRAMs and its three tracker pools. The
+ports, messages and registers are given in the Creuse-HA interface
+document, which is the reference for verification.
+
+2. Units
+========
+
+The units are listed below. SRAMs, clock gates and synchronizers stand
+behind wrappers (``dir_ram``, ``spill_ram``, ``clock_gate``, ``cdc_sync``,
+``rst_sync``).
+
+================  =====  =====================================================
+Unit              Level  Function
+================  =====  =====================================================
+``mesh_ingress``  top    input buffers, credit return, flit decode, slice hash
+``perm_check``    top    world-ID check against eight regions, Err requests
+``slice_steer``   top    wake, per-slice windows, refusal replay, parking
+``spill_queue``   top    per-slice FIFOs in two ``fakeram_256x128``
+``mesh_egress``   top    forward and response flits, output credits
+``mem_port``      top    memory request arbiter, completion routing by tag
+``reg_port``      top    ``reg_clk`` handshake, synchronizers, register file
+``mbist_ctrl``    top    March C- on the spill SRAMs, slice BIST collection
+``dir_pipe``      slice  lookup pipeline, tag compare, next state
+``alloc_ctrl``    slice  single-cycle allocation of the three pools
+``req_pool``      slice  request trackers, line match, memory sequencing
+``fwd_pool``      slice  forward entries, one flit per target
+``rsp_pool``      slice  response entries, grant and CompAck
+``dir_ram``       slice  one ``fakeram_256x64`` with its BIST mux
+``slice_mbist``   slice  March C- on the four ways in parallel
+================  =====  =====================================================
+
+3. Directory
+============
+
+A way entry is one 64-bit SRAM word, laid out below. Parity bit ``k`` is
+the even parity of bits ``15k+14`` to ``15k`` of the other 60 bits.
+
+=======  ============  =========================================
+Bits     Field         Use
+=======  ============  =========================================
+25:0     ``tag``       address bits 39:18 and 9:6
+27:26    ``state``     0 Invalid, 1 Shared, 2 Unique
+59:28    ``sharers``   Shared: one bit per agent; Unique: owner in 4:0
+63:60    ``parity``    even parity of four 15-bit groups
+=======  ============  =========================================
+
+A way whose parity does not match is taken as Invalid and adds one to
+``PARITY_COUNT``. After each core reset the slice writes zero to all 256
+sets of the four ways, which takes 256 cycles, and then reports itself
+ready. The block returns its input credits once all four slices are ready.
+
+4. Slice boundary
+=================
+
+Only the fields that a slice uses cross its boundary. Every slice port is
+registered on both sides. The channels from the top into a slice and back
+are listed below. Channels marked with a credit have a queue of four
+entries at the receiver, and the sender starts with four credits.
+
+================  ======  =====  =============================================
+Channel           Dir     Bits   Fields
+================  ======  =====  =============================================
+wake              in      1      raised one cycle before anything is sent
+request           in      59     opcode 3, agent 5, txn_id 12, world 4,
+                                 line 34, restart 1; credit back
+verdict           out     9      kind 3, blocker 6
+retire            out     16     request tracker retired (valid, index 5,
+                                 moved valid, response index 4), response
+                                 entry retired (valid, index 4)
+pool status       out     3      request normal free, forward normal free,
+                                 forward escape free
+memory request    out     61     write 1, agent 5, tracker 5, line 34,
+                                 world 4, txn_id 12; credit back
+completion        in      5      tracker; no credit, always taken
+forward           out     45     opcode 2, target 5, entry 4, line 34;
+                                 credit back
+response          out     23     opcode 2, state 2, agent 5, txn_id 12,
+                                 entry 4; credit back
+response in       in      6      CompAck or SnpResp 1, entry 4, dirty 1;
+                                 no credit, always taken
+ready             out     1      directory clear done
+================  ======  =====  =============================================
+
+Each request that a slice takes from its input queue gets exactly one
+verdict, in the order of the requests. The verdict kinds are: accepted;
+refused because its line, or the only usable victim, is tracked (blocker
+names the entry: bit 5 clear for a request tracker 4:0, set for a
+response entry 3:0); refused because the request pool has no usable entry;
+refused because the forward pool has no usable entry; refused for a retry,
+when the named blocker retired before the verdict left; and refused behind
+an earlier refusal.
+
+After any refusal the slice refuses every later request of the same class
+until a request of that class arrives with ``restart`` set. The classes are
+reads (ReadShared, ReadUnique, CleanUnique) and releases (WriteBack,
+Evict). The top sets ``restart`` on the first request of the class that it
+sends after it has taken back every request refused behind.
+
+A refusal naming a blocker never leaves after that blocker's retirement
+notice. If the blocker retires between the line match and the verdict
+register, the kind becomes retry. The top matches the retirement notices
+of the cycle in which a refusal arrives and of every later cycle against
+that request until it is parked, so a retirement is never missed.
+
+When a request tracker hands its line to a response entry, the retire
+notice says so (moved valid), and the top moves requests parked on that
+tracker to the response entry.
+
+5. Pools, spill and ordering
+============================
+
+5.1 Pools
+---------
+
+Each slice has ``REQUEST_TRACKERS`` request trackers (32, accepted range
+16 to 32), 16 forward entries and 16 response entries. Each pool keeps its
+last free entry as an escape entry. The request pool's escape entry serves
+WriteBack and Evict, which retire after at most one memory write. The
+forward pool's escape entry serves a forward to a single owner. The
+response pool's escape entry serves a Comp that takes no CompAck.
+
+Allocation is decided in one cycle (cycle 7). It reads the free count of
+each pool, the escape rule, the line match against request trackers and
+response entries, and the forward entries in flight. A request takes one
+request tracker, and a forward entry if it needs forwards. A response
+entry is taken when the grant is ready to send, after the memory
+completion and all forward responses, so it is not part of the cycle-7
+decision.
+
+5.2 Spill and drain
+-------------------
+
+The top keeps, for each slice, a window of eight requests that are sent
+and not yet accepted, in the order sent. A request leaves the window when
+its verdict accepts it. After a refusal the top waits for the verdicts of
+every request sent behind it, handles the refused one as below, and sends
+the rest again, the first of them with ``restart``.
+
+* Refused for a tracked line: the request is parked in the slice's table
+  of eight parked requests with the blocker's index. It is replayed ahead
+  of the FIFO when the blocker retires.
+* Refused for a full pool: the request stays at the head of the window and
+  is offered in every cycle in which the slice reports a usable entry of
+  that pool.
+* Refused for a retry: the request is offered again at once.
+
+A request whose line matches a parked request is parked behind it, so one
+line is served in arrival order and a parked request cannot be starved.
+If the parking table is full, a request refused for a tracked line waits
+at the head of the window until its blocker retires.
+
+Requests that find the window full, or a backlog in the FIFO, join the
+slice's FIFO in the spill store. The spill store packs two requests in
+each 128-bit word. FIFOs 0 and 1 share one ``fakeram_256x128`` and FIFOs 2
+and 3 the other, 256 requests each. Two-entry registers at each FIFO's head
+and tail let a short backlog bypass the SRAM. An SRAM write moves a full
+tail pair, and an SRAM read fills an empty head pair, so one access moves
+two requests and a collision on one SRAM slips a cycle without losing a
+request. When any FIFO has fewer than 16 free places, the ingress stops
+taking requests from its buffer, so request credits stop.
+
+WriteBack and Evict are queued apart from the reads, in an eight-entry
+queue and a window of their own for each slice, so they can reach the
+escape entry while a read waits at the head.
+
+5.3 Same-set hazard
+-------------------
+
+The directory is written once per request, in cycle 8, with the line's
+final state. A line stays tracked until its transaction ends, so a later
+request for it is refused before it reads that entry. Two requests in
+flight in one slice can still touch the same set. A lookup whose set
+matches a request in cycle 7 or a directory write not yet done waits in
+cycle 6, and a directory write has priority over a lookup read.
+
+6. Pipeline, latency and throughput
+===================================
+
+The stages of a request are listed below.
+
+=====  =========================================================
+Cycle  Stage
+=====  =========================================================
+1      mesh input register
+2      ingress buffer (bypassed when empty), decode, slice hash
+3      permission check, wake to the hashed slice
+4      window or FIFO, top output register
+5      slice input register
+6      line match against trackers, SRAM address and read
+7      SRAM data, parity, tag compare, allocation
+8      memory request or forward built, tracker and directory write
+9      slice output register
+10     top arbiter register
+11     output port register
+=====  =========================================================
+
+Cycle 7 is the critical stage. It starts at the SRAM clock-to-output
+(218 ps typical, derated by 10% since the SRAM has a typical view only)
+and ends in the allocation decision, so the tag compare of each way is
+placed beside that way's SRAM pins. The wake is raised in cycle 3, even for
+a request that is later denied, so that the slice's gated clock runs when
+the request arrives.
+
+A ReadShared that hits a Shared line is allocated in cycle 7, its memory
+request leaves in cycle 11 and is accepted in cycle 12, the completion
+arrives 95 cycles later, and the tracker hands the line to a response
+entry about cycle 110. A tracker is therefore held about 104 cycles, and
+one request per cycle keeps about 104 trackers busy, 26 per slice. With
+32 trackers (31 usable) the pool is about 84% busy. A response entry is
+held from the grant to the CompAck, about 30 cycles when agents answer in
+24, so about 8 of the 15 usable entries are busy.
+
+7. Clocks, resets and modes
+===========================
+
+7.1 Clocks
+----------
+
+``clk`` runs at 1.1765 ns in func and bist and at 10 ns in shift.
+``reg_clk`` runs at 10 ns and is asynchronous to ``clk``. Uncertainty is
+35 ps for setup and 8 ps for hold. OCV is 5% on cells and nets and 10% on
+the SRAMs. Setup and hold are signed off at SS (0.63 V, 100 C), and hold
+also at FF.
+
+Each slice has a root ``clock_gate`` whose enable comes from a flop on
+the ungated clock. The flop takes the slice's wake input or its own busy
+flag (trackers, queues, directory clear or BIST in progress). The top
+raises wake one cycle before it sends the slice anything, so the enable
+never waits on logic in the same cycle. Tracker entries and pipeline
+registers are gated by their write enables, and the SRAMs are deselected
+when idle. Every clock gate's test enable is ``scan_en``.
+
+7.2 Resets
+----------
+
+Each reset is asserted asynchronously into a ``rst_sync`` in each domain
+that uses it. The ``rst_sync`` releases through two stages with
+asynchronous reset and then passes one more plain flop, so both edges
+reach the synchronous-reset logic on a clock edge. All other registers use
+synchronous reset, because no ASAP7 scan flop has an asynchronous reset,
+and datapath registers have none. In shift mode (``scan_en`` high) the
+synchronized reset follows the reset pin, so the tester holds it; in func
+and bist the synchronized path is used.
+
+A core reset alone clears the trackers, the spill queues and the register
+file, drops the transactions in flight, and stops the mesh credits and the
+memory handshakes. The register handshake belongs to ``reg_rst_n`` on both
+sides. A register-port reset alone drops an access in flight, and a write
+is then done whole or not at all.
+
+7.3 Register port crossing
+--------------------------
+
+The request is captured in the ``reg_clk`` domain with its address and
+data, and passed to ``clk`` as a level through a two-flop ``cdc_sync``. The
+address and data are held stable while the level is high and are read in
+the core domain only after the synchronized level rises. The access is done
+in one core cycle and its result is held in core flops. The done level
+returns through a second ``cdc_sync``, and ``reg_rdata`` and ``reg_err``
+are captured in the ``reg_clk`` domain one cycle after it rises, before
+``reg_ack`` rises.
+
+7.4 Test
+--------
+
+Scan flops are swapped in after the floorplan and stitched by location
+after global placement. Each slice exports five chains on its own ports.
+The top's ``clk`` registers form eight chains and its ``reg_clk`` registers
+a ninth, so no chain mixes clocks. No chain ends on a synchronizer's first
+stage.
+
+Memory BIST runs March C- at speed on all 18 SRAMs. It starts only with
+``test_mode`` high and ``scan_en`` low, and the slice root gates stay open
+while it runs. The results are on ``bist_done``, ``bist_fail`` and the
+``STATUS`` and ``BIST_FAIL_MAP`` registers.
