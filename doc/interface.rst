@@ -120,7 +120,8 @@ The state field of Comp is 0 for Invalid, 1 for Shared and 2 for Unique.
 Comp and Err carry the requester's ``txn_id``, with ``target`` set to the
 requester. Err also carries the request's ``world`` and address. Comp
 carries neither, and its ``world`` and ``address`` fields are zero. A forward carries the address of the
-snooped line and a ``home_tag`` that the SnpResp must return. A Comp
+snooped line and a ``home_tag`` that the SnpResp must return. Its
+``world`` and ``txn_id`` fields are zero. A Comp
 carries the ``home_tag`` that the CompAck must return. Comp for WriteBack
 and Evict (state Invalid) takes no CompAck.
 
@@ -141,7 +142,8 @@ zero, and the counter saturates at 15.
 
 The response input channel is never held back by request-side state: its
 credits return within four cycles of each flit, whatever the request
-channel is doing.
+channel is doing. A response flit with an opcode other than CompAck or
+SnpResp is dropped, and its credit is returned.
 
 4. Memory port
 ==============
@@ -334,9 +336,12 @@ Where requests meet on one line or one resource the outcome is as follows.
 7.1 Core reset
 --------------
 
-``rst_n`` resets the core, the mesh link and the memory port. While it is
-low, ``mesh_*_credit``, ``mesh_*_out_valid``, ``mc_req_valid`` and
-``mc_cpl_ready`` are low, and no transfer is accepted. The router and the
+``rst_n`` resets the core, the mesh link and the memory port. Because the
+reset is released and asserted through synchronizers and every output
+comes from a flop, ``mesh_*_credit``, ``mesh_*_out_valid``,
+``mc_req_valid`` and ``mc_cpl_ready`` fall within three ``clk`` cycles of
+``rst_n`` falling and stay low while it is low. No transfer is accepted in
+that time. The router and the
 memory controller must reset their side of the link with it. The trackers,
 the spill queues, the permission table and the other core registers are
 cleared, and transactions in flight are dropped. After ``rst_n`` rises the

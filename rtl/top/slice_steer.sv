@@ -1,0 +1,395 @@
+// =====================================================================
+// slice_steer.sv: slice wake, windows, refusal replay and parking
+// =====================================================================
+
+module slice_steer import ha_pkg::*; (
+  input  logic               clk,
+  input  logic               rst,
+
+  input  logic               early_valid,
+  input  logic [1:0]         early_slice,
+
+  input  logic               in_valid,
+  input  request_t           in_request,
+  input  logic [1:0]         in_slice,
+  output logic               in_ready,
+
+  output logic [SLICES-1:0]  slice_wake,
+
+  output logic [SLICES-1:0]  slice_req_valid,
+  output request_t           slice_req [SLICES],
+  output logic [SLICES-1:0]  slice_req_restart,
+  input  logic [SLICES-1:0]  slice_req_credit,
+
+  input  logic [SLICES-1:0]  slice_verdict_valid,
+  input  verdict_t           slice_verdict [SLICES],
+  input  retire_t            slice_retire [SLICES],
+  input  pool_status_t       slice_pool [SLICES],
+
+  input  logic               bist_enable,
+  input  logic [1:0]         bist_ce,
+  input  logic               bist_we,
+  input  logic [7:0]         bist_addr,
+  input  logic [127:0]       bist_wdata,
+  output logic [127:0]       bist_rdata [2],
+
+  output logic               idle
+);
+
+  // ------------------------------------------------------------------
+  // Slice outputs, registered on the top side of the boundary
+  // ------------------------------------------------------------------
+  logic [SLICES-1:0] verdict_valid;
+  verdict_t          verdict [SLICES];
+  retire_t           retire [SLICES];
+  pool_status_t      pool [SLICES];
+  logic [SLICES-1:0] credit;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      verdict_valid <= '0;
+      credit        <= '0;
+      for (int s = 0; s < SLICES; s++) begin
+        retire[s] <= '0;
+        pool[s]   <= '0;
+      end
+    end else begin
+      verdict_valid <= slice_verdict_valid;
+      credit        <= slice_req_credit;
+      for (int s = 0; s < SLICES; s++) begin
+        retire[s] <= slice_retire[s];
+        pool[s]   <= slice_pool[s];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      verdict[s] <= slice_verdict[s];
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Spill store
+  // ------------------------------------------------------------------
+  logic [SLICES-1:0] fifo_push;
+  logic [SLICES-1:0] fifo_pop;
+  logic [SLICES-1:0] fifo_head_valid;
+  request_t          fifo_head [SLICES];
+  logic [SLICES-1:0] fifo_empty;
+  logic [SLICES-1:0] fifo_nearly_full;
+
+  spill_queue u_spill_queue (
+    .clk          (clk),
+    .rst          (rst),
+    .push         (fifo_push),
+    .push_request (in_request),
+    .pop          (fifo_pop),
+    .head_valid   (fifo_head_valid),
+    .head_request (fifo_head),
+    .empty        (fifo_empty),
+    .nearly_full  (fifo_nearly_full),
+    .bist_enable  (bist_enable),
+    .bist_ce      (bist_ce),
+    .bist_we      (bist_we),
+    .bist_addr    (bist_addr),
+    .bist_wdata   (bist_wdata),
+    .bist_rdata   (bist_rdata)
+  );
+
+  // ------------------------------------------------------------------
+  // Per slice
+  // ------------------------------------------------------------------
+  logic [SLICES-1:0] held;
+  logic [SLICES-1:0] queue_nearly_full;
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice
+
+    // New request
+    logic new_here;
+    logic new_read;
+    logic new_release;
+
+    assign new_here    = in_valid && (in_slice == 2'(s));
+    assign new_read    = new_here && !in_request.opcode[2];
+    assign new_release = new_here && in_request.opcode[2];
+
+    // Class of each verdict, in send order
+    logic [15:0] class_order;
+    logic [4:0]  order_read;
+    logic [4:0]  order_write;
+    logic        verdict_release;
+    logic [1:0]  class_verdict;
+
+    assign verdict_release = class_order[order_read[3:0]];
+    assign class_verdict   = {verdict_valid[s] && verdict_release, verdict_valid[s] && !verdict_release};
+
+    // Windows, queue and parking table
+    logic [1:0]           open;
+    logic [1:0]           resend_valid;
+    request_t             resend_request [2];
+    logic [1:0]           restart;
+    logic [1:0]           park_check;
+    logic [1:0]           park_valid;
+    request_t             head_request [2];
+    logic [5:0]           park_blocker [2];
+    logic [1:0]           park_released;
+    logic [1:0]           park_grant;
+    logic [1:0]           window_empty;
+    logic [1:0]           append;
+    logic [1:0]           resend_taken;
+    request_t             append_request [2];
+
+    logic                 park_insert;
+    request_t             park_insert_request;
+    logic [5:0]           park_insert_blocker;
+    logic                 park_insert_released;
+    logic                 park_remove;
+    logic [2:0]           park_remove_index;
+    logic [LINE_BITS-1:0] query_line [2];
+    logic [1:0]           query_match;
+    logic [5:0]           query_blocker [2];
+    logic [1:0]           query_released;
+    logic [1:0]           replay_valid;
+    logic [2:0]           replay_index [2];
+    request_t             replay_request [2];
+    logic                 park_full;
+    logic                 park_empty;
+
+    logic                 queue_push;
+    logic                 queue_pop;
+    logic                 queue_head_valid;
+    request_t             queue_head;
+    logic [3:0]           queue_count;
+
+    for (genvar c = 0; c < 2; c++) begin : g_window
+      steer_window #(
+        .RELEASE (c == 1)
+      ) u_window (
+        .clk            (clk),
+        .rst            (rst),
+        .append_valid   (append[c]),
+        .append_request (append_request[c]),
+        .resend_taken   (resend_taken[c]),
+        .open           (open[c]),
+        .resend_valid   (resend_valid[c]),
+        .resend_request (resend_request[c]),
+        .restart        (restart[c]),
+        .verdict_valid  (class_verdict[c]),
+        .verdict        (verdict[s]),
+        .retire         (retire[s]),
+        .pool           (pool[s]),
+        .park_check     (park_check[c]),
+        .park_valid     (park_valid[c]),
+        .head_request   (head_request[c]),
+        .park_blocker   (park_blocker[c]),
+        .park_released  (park_released[c]),
+        .park_full      (park_full),
+        .park_match     (query_match[c]),
+        .park_grant     (park_grant[c]),
+        .empty          (window_empty[c])
+      );
+    end
+
+    steer_park u_park (
+      .clk             (clk),
+      .rst             (rst),
+      .retire          (retire[s]),
+      .insert_valid    (park_insert),
+      .insert_request  (park_insert_request),
+      .insert_blocker  (park_insert_blocker),
+      .insert_released (park_insert_released),
+      .remove_valid    (park_remove),
+      .remove_index    (park_remove_index),
+      .query_line      (query_line),
+      .query_match     (query_match),
+      .query_blocker   (query_blocker),
+      .query_released  (query_released),
+      .replay_valid    (replay_valid),
+      .replay_index    (replay_index),
+      .replay_request  (replay_request),
+      .full            (park_full),
+      .empty           (park_empty)
+    );
+
+    steer_queue u_release_queue (
+      .clk          (clk),
+      .rst          (rst),
+      .push         (queue_push),
+      .push_request (in_request),
+      .pop          (queue_pop),
+      .head_valid   (queue_head_valid),
+      .head_request (queue_head),
+      .count        (queue_count)
+    );
+
+    // Candidates of each class: resend, then replay, then the backlog
+    // (FIFO or release queue), then the new request
+    logic [1:0] backlog;
+    logic [1:0] backlog_valid;
+    request_t   backlog_request [2];
+    logic [1:0] new_valid;
+    logic [1:0] replay;
+    logic [1:0] source_valid;
+    request_t   source_request [2];
+    logic [1:0] source_send;
+    logic [1:0] source_park;
+    logic [1:0] want;
+    request_t   candidate [2];
+
+    assign backlog         = {queue_head_valid, !fifo_empty[s]};
+    assign backlog_valid   = {queue_head_valid, fifo_head_valid[s]};
+    assign backlog_request = '{fifo_head[s], queue_head};
+    assign new_valid       = {new_release, new_read};
+
+    for (genvar c = 0; c < 2; c++) begin : g_candidate
+      assign replay[c]         = open[c] && replay_valid[c];
+      assign source_request[c] = backlog[c] ? backlog_request[c] : in_request;
+      assign source_valid[c]   = open[c] && !replay_valid[c] && (backlog[c] ? backlog_valid[c] : new_valid[c]);
+      assign query_line[c]     = park_check[c] ? head_request[c].line : source_request[c].line;
+      assign source_send[c]    = source_valid[c] && !query_match[c];
+      assign source_park[c]    = source_valid[c] && query_match[c];
+      assign want[c]           = resend_valid[c] || replay[c] || source_send[c];
+
+      always_comb begin
+        if (resend_valid[c]) begin
+          candidate[c] = resend_request[c];
+        end else if (replay[c]) begin
+          candidate[c] = replay_request[c];
+        end else begin
+          candidate[c] = source_request[c];
+        end
+      end
+
+      assign append_request[c] = candidate[c];
+    end
+
+    // Class arbitration, alternating when both are waiting
+    logic [2:0] credits;
+    logic       last_release;
+    logic       send_read;
+    logic       send_release;
+    logic       send;
+
+    assign send_release = (credits != 3'd0) && want[1] && (!want[0] || !last_release);
+    assign send_read    = (credits != 3'd0) && want[0] && !send_release;
+    assign send         = send_read || send_release;
+
+    assign resend_taken = {send_release && resend_valid[1], send_read && resend_valid[0]};
+    assign append       = {send_release && !resend_valid[1], send_read && !resend_valid[0]};
+
+    // Parking table, one new entry per cycle
+    logic [1:0] source_park_grant;
+
+    assign park_grant[0]        = park_valid[0];
+    assign park_grant[1]        = park_valid[1] && !park_valid[0];
+    assign source_park_grant[0] = source_park[0] && !park_full && !(|park_valid);
+    assign source_park_grant[1] = source_park[1] && !park_full && !(|park_valid) && !source_park[0];
+    assign park_insert          = (|park_grant) || (|source_park_grant);
+
+    always_comb begin
+      if (park_grant[0]) begin
+        park_insert_request  = head_request[0];
+        park_insert_blocker  = park_blocker[0];
+        park_insert_released = park_released[0];
+      end else if (park_grant[1]) begin
+        park_insert_request  = head_request[1];
+        park_insert_blocker  = park_blocker[1];
+        park_insert_released = park_released[1];
+      end else if (source_park_grant[0]) begin
+        park_insert_request  = source_request[0];
+        park_insert_blocker  = query_blocker[0];
+        park_insert_released = query_released[0];
+      end else begin
+        park_insert_request  = source_request[1];
+        park_insert_blocker  = query_blocker[1];
+        park_insert_released = query_released[1];
+      end
+    end
+
+    assign park_remove       = (append[0] && replay[0]) || (append[1] && replay[1]);
+    assign park_remove_index = append[1] ? replay_index[1] : replay_index[0];
+
+    // Backlog and new request
+    logic [1:0] source_taken;
+    logic [1:0] backlog_pop;
+    logic [1:0] new_taken;
+
+    for (genvar c = 0; c < 2; c++) begin : g_taken
+      assign source_taken[c] = (append[c] && !replay[c]) || source_park_grant[c];
+      assign backlog_pop[c]  = source_taken[c] && backlog[c];
+      assign new_taken[c]    = source_taken[c] && !backlog[c];
+    end
+
+    assign fifo_pop[s]  = backlog_pop[0];
+    assign fifo_push[s] = new_read && !new_taken[0];
+    assign queue_pop    = backlog_pop[1];
+    assign queue_push   = new_release && !new_taken[1];
+
+    assign queue_nearly_full[s] = (queue_count > 4'd2);
+
+    // Credits and verdict order
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        credits      <= 3'd4;
+        last_release <= 1'b0;
+        order_read   <= 5'd0;
+        order_write  <= 5'd0;
+      end else begin
+        credits     <= credits - {2'd0, send} + {2'd0, credit[s]};
+        order_read  <= order_read + {4'd0, verdict_valid[s]};
+        order_write <= order_write + {4'd0, send};
+        if (send) begin
+          last_release <= send_release;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (send) begin
+        class_order[order_write[3:0]] <= send_release;
+      end
+    end
+
+    // Slice request register
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        slice_req_valid[s] <= 1'b0;
+      end else begin
+        slice_req_valid[s] <= send;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (send) begin
+        slice_req[s]         <= send_release ? candidate[1] : candidate[0];
+        slice_req_restart[s] <= send_release ? restart[1] : restart[0];
+      end
+    end
+
+    // Wake, one cycle ahead of anything sent
+    assign held[s] = !(&window_empty) || !fifo_empty[s] || queue_head_valid || !park_empty;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        slice_wake[s] <= 1'b0;
+      end else begin
+        slice_wake[s] <= (early_valid && (early_slice == 2'(s))) || new_here || held[s];
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Ingress flow control and idle
+  // ------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_ready <= 1'b0;
+      idle     <= 1'b1;
+    end else begin
+      in_ready <= !(|fifo_nearly_full) && !(|queue_nearly_full);
+      idle     <= !(|held) && !in_valid;
+    end
+  end
+
+endmodule

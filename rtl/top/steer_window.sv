@@ -1,0 +1,228 @@
+// =====================================================================
+// steer_window.sv: one class window with refusal replay
+// =====================================================================
+
+module steer_window import ha_pkg::*; #(
+  parameter bit RELEASE = 1'b0
+) (
+  input  logic         clk,
+  input  logic         rst,
+
+  // Sends
+  input  logic         append_valid,
+  input  request_t     append_request,
+  input  logic         resend_taken,
+  output logic         open,
+  output logic         resend_valid,
+  output request_t     resend_request,
+  output logic         restart,
+
+  // Slice state
+  input  logic         verdict_valid,
+  input  verdict_t     verdict,
+  input  retire_t      retire,
+  input  pool_status_t pool,
+
+  // Parking of the refused head
+  output logic         park_check,
+  output logic         park_valid,
+  output request_t     head_request,
+  output logic [5:0]   park_blocker,
+  output logic         park_released,
+  input  logic         park_full,
+  input  logic         park_match,
+  input  logic         park_grant,
+
+  output logic         empty
+);
+
+  typedef enum logic [1:0] {
+    NORMAL,
+    REFUSED,
+    WAIT_POOL,
+    WAIT_LINE
+  } mode_t;
+
+  // ------------------------------------------------------------------
+  // State
+  // ------------------------------------------------------------------
+  request_t      entries [8];
+  logic [3:0]    head_pointer;
+  logic [3:0]    send_pointer;
+  logic [3:0]    tail_pointer;
+  logic [3:0]    scan_pointer;
+  logic [3:0]    in_flight;
+  mode_t         mode;
+  verdict_kind_t refusal_kind;
+  logic [5:0]    refusal_blocker;
+  logic          refusal_retired;
+  logic          tracker_freed;
+  logic          window_match;
+  logic          need_restart;
+
+  // ------------------------------------------------------------------
+  // Verdicts and notices
+  // ------------------------------------------------------------------
+  logic       accept;
+  logic       refusal;
+  logic [5:0] blocker_next;
+  logic       notice_retired;
+
+  assign accept  = verdict_valid && (mode == NORMAL) && (verdict.kind == VERDICT_ACCEPT);
+  assign refusal = verdict_valid && (mode == NORMAL) && (verdict.kind != VERDICT_ACCEPT);
+
+  // The notices of the refusal's own cycle are matched too
+  steer_notice u_notice (
+    .blocker      (refusal ? verdict.blocker : refusal_blocker),
+    .retire       (retire),
+    .blocker_next (blocker_next),
+    .retired      (notice_retired)
+  );
+
+  // ------------------------------------------------------------------
+  // Resolve
+  // ------------------------------------------------------------------
+  logic [3:0] count;
+  logic       unsent;
+  logic       scan_done;
+  logic       resolve;
+  logic       pool_usable;
+  logic       scan_hit;
+
+  assign count        = tail_pointer - head_pointer;
+  assign unsent       = (send_pointer != tail_pointer);
+  assign scan_done    = (scan_pointer == tail_pointer);
+  assign resolve      = (mode == REFUSED) && (in_flight == 4'd0) && scan_done;
+  assign head_request = entries[head_pointer[2:0]];
+  assign scan_hit     = (entries[scan_pointer[2:0]].line == head_request.line);
+
+  // A request parked while one of its line sits behind it in the window
+  // could be overtaken on resend, so it waits at the head instead.
+  assign park_check   = resolve && (refusal_kind == VERDICT_LINE) && !refusal_retired;
+  assign park_valid   = park_check && !park_full && !park_match && !window_match;
+  assign park_blocker  = blocker_next;
+  assign park_released = notice_retired;
+
+  // A release may take the escape tracker, which frees at any retirement
+  always_comb begin
+    if (refusal_kind == VERDICT_POOL_REQ) begin
+      pool_usable = pool.request_normal || (RELEASE && tracker_freed);
+    end else begin
+      pool_usable = pool.forward_normal || pool.forward_escape;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Send side
+  // ------------------------------------------------------------------
+  always_comb begin
+    case (mode)
+      NORMAL:    resend_valid = unsent;
+      WAIT_POOL: resend_valid = pool_usable;
+      WAIT_LINE: resend_valid = refusal_retired;
+      default:   resend_valid = 1'b0;
+    endcase
+  end
+
+  assign resend_request = entries[send_pointer[2:0]];
+  assign open           = (mode == NORMAL) && !unsent && !count[3];
+  assign restart        = need_restart;
+  assign empty          = (count == 4'd0);
+
+  // ------------------------------------------------------------------
+  // Entries
+  // ------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (append_valid) begin
+      entries[tail_pointer[2:0]] <= append_request;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Refusal record
+  // ------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (refusal) begin
+      refusal_kind    <= (verdict.kind == VERDICT_BEHIND) ? VERDICT_RETRY : verdict.kind;
+      refusal_blocker <= blocker_next;
+      refusal_retired <= notice_retired;
+      tracker_freed   <= retire.request_valid;
+      window_match    <= 1'b0;
+    end else begin
+      refusal_blocker <= blocker_next;
+      refusal_retired <= refusal_retired || notice_retired;
+      tracker_freed   <= tracker_freed || retire.request_valid;
+      if ((mode == REFUSED) && !scan_done) begin
+        window_match <= window_match || scan_hit;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Pointers and mode
+  // ------------------------------------------------------------------
+  logic sent;
+
+  assign sent = append_valid || resend_taken;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_pointer <= 4'd0;
+      send_pointer <= 4'd0;
+      tail_pointer <= 4'd0;
+      scan_pointer <= 4'd0;
+      in_flight    <= 4'd0;
+      mode         <= NORMAL;
+      need_restart <= 1'b0;
+    end else begin
+      in_flight    <= in_flight + {3'd0, sent} - {3'd0, verdict_valid};
+      tail_pointer <= tail_pointer + {3'd0, append_valid};
+
+      if (sent) begin
+        send_pointer <= send_pointer + 4'd1;
+        need_restart <= 1'b0;
+      end
+
+      if (accept) begin
+        head_pointer <= head_pointer + 4'd1;
+      end
+
+      if (refusal) begin
+        mode         <= REFUSED;
+        scan_pointer <= head_pointer + 4'd1;
+      end
+
+      if ((mode == REFUSED) && !scan_done) begin
+        scan_pointer <= scan_pointer + 4'd1;
+      end
+
+      if (resolve) begin
+        if (park_check) begin
+          if (park_valid && park_grant) begin
+            head_pointer <= head_pointer + 4'd1;
+            send_pointer <= head_pointer + 4'd1;
+            mode         <= NORMAL;
+            need_restart <= 1'b1;
+          end else if (park_full || park_match || window_match) begin
+            send_pointer <= head_pointer;
+            mode         <= WAIT_LINE;
+            need_restart <= 1'b1;
+          end
+        end else if ((refusal_kind == VERDICT_POOL_REQ) || (refusal_kind == VERDICT_POOL_FWD)) begin
+          send_pointer <= head_pointer;
+          mode         <= WAIT_POOL;
+          need_restart <= 1'b1;
+        end else begin
+          send_pointer <= head_pointer;
+          mode         <= NORMAL;
+          need_restart <= 1'b1;
+        end
+      end
+
+      if (((mode == WAIT_POOL) || (mode == WAIT_LINE)) && resend_taken) begin
+        mode <= NORMAL;
+      end
+    end
+  end
+
+endmodule
