@@ -315,9 +315,11 @@ for a tracked line.
 Where requests meet on one line or one resource the outcome is as follows.
 
 * Two requests for one line from different agents are served one at a
-  time, in the order in which they passed the permission check. The second
-  one starts after the first one's CompAck, or after the first one's Comp
-  if that needs no CompAck.
+  time. Two reads (ReadShared, ReadUnique, CleanUnique), or two releases
+  (WriteBack, Evict), are served in the order in which they passed the
+  permission check. A read and a release of one line are served in either
+  order. The second one starts after the first one's CompAck, or after the
+  first one's Comp if that needs no CompAck.
 * Requests for different lines are served in any order. Requests of one
   agent for different lines may complete in any order.
 * An agent has at most one request outstanding per line. A WriteBack or

@@ -117,9 +117,16 @@ reads (ReadShared, ReadUnique, CleanUnique) and releases (WriteBack,
 Evict). The top sets ``restart`` on the first request of the class that it
 sends after it has taken back every request refused behind.
 
+When several reasons apply, the verdict names the first of: behind an
+earlier refusal, own line tracked, request pool full, every way of the set
+tracked, forward pool full. For the fourth, the blocker is the entry that
+holds the way after the victim pointer. ``blocker`` is zero unless the kind
+is line or retry.
+
 A refusal naming a blocker never leaves after that blocker's retirement
-notice. If the blocker retires between the line match and the verdict
-register, the kind becomes retry. The top matches the retirement notices
+notice. If the blocker retires in cycle 6, 7 or 8 of the refused request,
+the kind becomes retry, so the notice can at most arrive in the same cycle
+as the verdict. The top matches the retirement notices
 of the cycle in which a refusal arrives and of every later cycle against
 that request until it is parked, so a retirement is never missed.
 
@@ -192,7 +199,16 @@ final state. A line stays tracked until its transaction ends, so a later
 request for it is refused before it reads that entry. Two requests in
 flight in one slice can still touch the same set. A lookup whose set
 matches a request in cycle 7 or a directory write not yet done waits in
-cycle 6, and a directory write has priority over a lookup read.
+cycle 6, and a directory write has priority over a lookup read. A lookup
+therefore also waits whenever the request in cycle 8 was accepted, so a
+slice does at most two lookups in three cycles, against the 0.25 per
+cycle that it receives on average.
+
+A final state of Invalid is written as an all-zero word, and a WriteBack
+or Evict that misses writes nothing. A dirty SnpResp causes a MemWrite
+only when the forward went to an owner. The victim pointer of a slice
+moves only when a victim is replaced, and an empty way is filled lowest
+first.
 
 6. Pipeline, latency and throughput
 ===================================
@@ -244,8 +260,9 @@ the SRAMs. Setup and hold are signed off at SS (0.63 V, 100 C), and hold
 also at FF.
 
 Each slice has a root ``clock_gate`` whose enable comes from a flop on
-the ungated clock. The flop takes the slice's wake input or its own busy
-flag (trackers, queues, directory clear or BIST in progress). The top
+the ungated clock. The flop takes the slice's wake input, any valid or
+credit pulse at its inputs, or its own busy flag (trackers, queues,
+boundary registers, directory clear or BIST in progress). The top
 raises wake one cycle before it sends the slice anything, so the enable
 never waits on logic in the same cycle. Tracker entries and pipeline
 registers are gated by their write enables, and the SRAMs are deselected
