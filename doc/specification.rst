@@ -158,8 +158,11 @@ decision.
 5.2 Spill and drain
 -------------------
 
-The top keeps, for each slice, a window of eight requests that are sent
-and not yet accepted, in the order sent. A request leaves the window when
+The top keeps, for each slice and class, a window of requests that are
+sent and not yet accepted, in the order sent: two for reads and four for
+releases. The round trip from a send to its verdict is about seven
+cycles, so two reads in flight carry more than the 0.25 requests per
+cycle that a slice receives on average, and the FIFO absorbs bursts. A request leaves the window when
 its verdict accepts it. After a refusal the top waits for the verdicts of
 every request sent behind it, handles the refused one as below, and sends
 the rest again, the first of them with ``restart``.
@@ -182,14 +185,17 @@ slice's FIFO in the spill store. The spill store packs two requests in
 each 128-bit word. FIFOs 0 and 1 share one ``fakeram_256x128`` and FIFOs 2
 and 3 the other, 256 requests each. Two-entry registers at each FIFO's head
 and tail let a short backlog bypass the SRAM. An SRAM write moves a full
-tail pair, and an SRAM read fills an empty head pair, so one access moves
-two requests and a collision on one SRAM slips a cycle without losing a
-request. When any FIFO has fewer than 16 free places, the ingress stops
+tail pair, and an SRAM read fills the head pair once it is empty, so one
+access moves two requests and a collision on one SRAM slips a cycle
+without losing a request. A FIFO drains at about 0.5 requests per cycle. When any FIFO has fewer than 16 free places, the ingress stops
 taking requests from its buffer, so request credits stop.
 
-WriteBack and Evict are queued apart from the reads, in an eight-entry
+WriteBack and Evict are queued apart from the reads, in a four-entry
 queue and a window of their own for each slice, so they can reach the
-escape entry while a read waits at the head.
+escape entry while a read waits at the head. The ingress stops taking
+requests while any release waits in a queue. Parked requests released by
+a retirement are replayed in turn across both classes, and a class with a
+released request waiting sends no new request.
 
 5.3 Same-set hazard
 -------------------

@@ -100,6 +100,10 @@ module slice_steer import ha_pkg::*; (
   // ------------------------------------------------------------------
   // Per slice
   // ------------------------------------------------------------------
+  localparam int READ_DEPTH    = 2;
+  localparam int RELEASE_DEPTH = 4;
+  localparam int QUEUE_DEPTH   = 4;
+
   logic [SLICES-1:0] held;
   logic [SLICES-1:0] queue_nearly_full;
 
@@ -115,13 +119,13 @@ module slice_steer import ha_pkg::*; (
     assign new_release = new_here && in_request.opcode[2];
 
     // Class of each verdict, in send order
-    logic [15:0] class_order;
-    logic [4:0]  order_read;
-    logic [4:0]  order_write;
-    logic        verdict_release;
-    logic [1:0]  class_verdict;
+    logic [7:0] class_order;
+    logic [3:0] order_read;
+    logic [3:0] order_write;
+    logic       verdict_release;
+    logic [1:0] class_verdict;
 
-    assign verdict_release = class_order[order_read[3:0]];
+    assign verdict_release = class_order[order_read[2:0]];
     assign class_verdict   = {verdict_valid[s] && verdict_release, verdict_valid[s] && !verdict_release};
 
     // Windows, queue and parking table
@@ -138,21 +142,24 @@ module slice_steer import ha_pkg::*; (
     logic [1:0]           window_empty;
     logic [1:0]           append;
     logic [1:0]           resend_taken;
-    request_t             append_request [2];
+    request_t             send_request;
 
     logic                 park_insert;
     request_t             park_insert_request;
     logic [5:0]           park_insert_blocker;
     logic                 park_insert_released;
+    logic                 park_insert_behind;
+    logic                 park_insert_class;
     logic                 park_remove;
-    logic [2:0]           park_remove_index;
     logic [LINE_BITS-1:0] query_line [2];
     logic [1:0]           query_match;
     logic [5:0]           query_blocker [2];
     logic [1:0]           query_released;
-    logic [1:0]           replay_valid;
-    logic [2:0]           replay_index [2];
-    request_t             replay_request [2];
+    logic [1:0]           replay_pending;
+    logic                 replay_valid;
+    logic                 replay_class;
+    logic [2:0]           replay_index;
+    request_t             replay_request;
     logic                 park_full;
     logic                 park_empty;
 
@@ -160,16 +167,17 @@ module slice_steer import ha_pkg::*; (
     logic                 queue_pop;
     logic                 queue_head_valid;
     request_t             queue_head;
-    logic [3:0]           queue_count;
+    logic [$clog2(QUEUE_DEPTH):0] queue_count;
 
     for (genvar c = 0; c < 2; c++) begin : g_window
       steer_window #(
-        .RELEASE (c == 1)
+        .RELEASE (c == 1),
+        .DEPTH   ((c == 1) ? RELEASE_DEPTH : READ_DEPTH)
       ) u_window (
         .clk            (clk),
         .rst            (rst),
         .append_valid   (append[c]),
-        .append_request (append_request[c]),
+        .append_request (send_request),
         .resend_taken   (resend_taken[c]),
         .open           (open[c]),
         .resend_valid   (resend_valid[c]),
@@ -199,20 +207,27 @@ module slice_steer import ha_pkg::*; (
       .insert_request  (park_insert_request),
       .insert_blocker  (park_insert_blocker),
       .insert_released (park_insert_released),
+      .insert_behind   (park_insert_behind),
+      .insert_class    (park_insert_class),
       .remove_valid    (park_remove),
-      .remove_index    (park_remove_index),
+      .remove_index    (replay_index),
       .query_line      (query_line),
       .query_match     (query_match),
       .query_blocker   (query_blocker),
       .query_released  (query_released),
+      .open            (open),
+      .replay_pending  (replay_pending),
       .replay_valid    (replay_valid),
+      .replay_class    (replay_class),
       .replay_index    (replay_index),
       .replay_request  (replay_request),
       .full            (park_full),
       .empty           (park_empty)
     );
 
-    steer_queue u_release_queue (
+    steer_queue #(
+      .DEPTH (QUEUE_DEPTH)
+    ) u_release_queue (
       .clk          (clk),
       .rst          (rst),
       .push         (queue_push),
@@ -227,41 +242,25 @@ module slice_steer import ha_pkg::*; (
     // (FIFO or release queue), then the new request
     logic [1:0] backlog;
     logic [1:0] backlog_valid;
-    request_t   backlog_request [2];
     logic [1:0] new_valid;
     logic [1:0] replay;
     logic [1:0] source_valid;
-    request_t   source_request [2];
     logic [1:0] source_send;
     logic [1:0] source_park;
     logic [1:0] want;
-    request_t   candidate [2];
 
     assign backlog         = {queue_head_valid, !fifo_empty[s]};
     assign backlog_valid   = {queue_head_valid, fifo_head_valid[s]};
-    assign backlog_request = '{fifo_head[s], queue_head};
     assign new_valid       = {new_release, new_read};
+    assign query_line[0]   = park_check[0] ? head_request[0].line : (backlog[0] ? fifo_head[s].line : in_request.line);
+    assign query_line[1]   = park_check[1] ? head_request[1].line : (backlog[1] ? queue_head.line : in_request.line);
 
     for (genvar c = 0; c < 2; c++) begin : g_candidate
-      assign replay[c]         = open[c] && replay_valid[c];
-      assign source_request[c] = backlog[c] ? backlog_request[c] : in_request;
-      assign source_valid[c]   = open[c] && !replay_valid[c] && (backlog[c] ? backlog_valid[c] : new_valid[c]);
-      assign query_line[c]     = park_check[c] ? head_request[c].line : source_request[c].line;
-      assign source_send[c]    = source_valid[c] && !query_match[c];
-      assign source_park[c]    = source_valid[c] && query_match[c];
-      assign want[c]           = resend_valid[c] || replay[c] || source_send[c];
-
-      always_comb begin
-        if (resend_valid[c]) begin
-          candidate[c] = resend_request[c];
-        end else if (replay[c]) begin
-          candidate[c] = replay_request[c];
-        end else begin
-          candidate[c] = source_request[c];
-        end
-      end
-
-      assign append_request[c] = candidate[c];
+      assign replay[c]       = replay_valid && (replay_class == 1'(c));
+      assign source_valid[c] = open[c] && !replay_pending[c] && (backlog[c] ? backlog_valid[c] : new_valid[c]);
+      assign source_send[c]  = source_valid[c] && !query_match[c];
+      assign source_park[c]  = source_valid[c] && query_match[c];
+      assign want[c]         = resend_valid[c] || replay[c] || source_send[c];
     end
 
     // Class arbitration, alternating when both are waiting
@@ -278,37 +277,90 @@ module slice_steer import ha_pkg::*; (
     assign resend_taken = {send_release && resend_valid[1], send_read && resend_valid[0]};
     assign append       = {send_release && !resend_valid[1], send_read && !resend_valid[0]};
 
+    // Request sent, one source of six
+    logic [1:0] append_replay;
+    logic [1:0] append_source;
+    logic [1:0] append_backlog;
+    logic [1:0] append_new;
+
+    for (genvar c = 0; c < 2; c++) begin : g_append
+      assign append_replay[c]  = append[c] && replay[c];
+      assign append_source[c]  = append[c] && !replay[c];
+      assign append_backlog[c] = append_source[c] && backlog[c];
+      assign append_new[c]     = append_source[c] && !backlog[c];
+    end
+
+    always_comb begin
+      send_request = '0;
+      if (resend_taken[0]) begin
+        send_request = send_request | resend_request[0];
+      end
+      if (resend_taken[1]) begin
+        send_request = send_request | resend_request[1];
+      end
+      if (|append_replay) begin
+        send_request = send_request | replay_request;
+      end
+      if (append_backlog[0]) begin
+        send_request = send_request | fifo_head[s];
+      end
+      if (append_backlog[1]) begin
+        send_request = send_request | queue_head;
+      end
+      if (|append_new) begin
+        send_request = send_request | in_request;
+      end
+    end
+
     // Parking table, one new entry per cycle
     logic [1:0] source_park_grant;
+    logic [1:0] park_backlog;
 
     assign park_grant[0]        = park_valid[0];
     assign park_grant[1]        = park_valid[1] && !park_valid[0];
     assign source_park_grant[0] = source_park[0] && !park_full && !(|park_valid);
     assign source_park_grant[1] = source_park[1] && !park_full && !(|park_valid) && !source_park[0];
     assign park_insert          = (|park_grant) || (|source_park_grant);
+    assign park_insert_behind   = |source_park_grant;
+    assign park_insert_class    = park_grant[1] || source_park_grant[1];
+    assign park_backlog         = source_park_grant & backlog;
+
+    always_comb begin
+      park_insert_request = '0;
+      if (park_grant[0]) begin
+        park_insert_request = park_insert_request | head_request[0];
+      end
+      if (park_grant[1]) begin
+        park_insert_request = park_insert_request | head_request[1];
+      end
+      if (park_backlog[0]) begin
+        park_insert_request = park_insert_request | fifo_head[s];
+      end
+      if (park_backlog[1]) begin
+        park_insert_request = park_insert_request | queue_head;
+      end
+      if (|(source_park_grant & ~backlog)) begin
+        park_insert_request = park_insert_request | in_request;
+      end
+    end
 
     always_comb begin
       if (park_grant[0]) begin
-        park_insert_request  = head_request[0];
         park_insert_blocker  = park_blocker[0];
         park_insert_released = park_released[0];
       end else if (park_grant[1]) begin
-        park_insert_request  = head_request[1];
         park_insert_blocker  = park_blocker[1];
         park_insert_released = park_released[1];
       end else if (source_park_grant[0]) begin
-        park_insert_request  = source_request[0];
         park_insert_blocker  = query_blocker[0];
         park_insert_released = query_released[0];
       end else begin
-        park_insert_request  = source_request[1];
         park_insert_blocker  = query_blocker[1];
         park_insert_released = query_released[1];
       end
     end
 
-    assign park_remove       = (append[0] && replay[0]) || (append[1] && replay[1]);
-    assign park_remove_index = append[1] ? replay_index[1] : replay_index[0];
+    assign park_remove = |append_replay;
 
     // Backlog and new request
     logic [1:0] source_taken;
@@ -316,7 +368,7 @@ module slice_steer import ha_pkg::*; (
     logic [1:0] new_taken;
 
     for (genvar c = 0; c < 2; c++) begin : g_taken
-      assign source_taken[c] = (append[c] && !replay[c]) || source_park_grant[c];
+      assign source_taken[c] = append_source[c] || source_park_grant[c];
       assign backlog_pop[c]  = source_taken[c] && backlog[c];
       assign new_taken[c]    = source_taken[c] && !backlog[c];
     end
@@ -326,19 +378,20 @@ module slice_steer import ha_pkg::*; (
     assign queue_pop    = backlog_pop[1];
     assign queue_push   = new_release && !new_taken[1];
 
-    assign queue_nearly_full[s] = (queue_count > 4'd2);
+    // Three more requests can arrive after in_ready falls
+    assign queue_nearly_full[s] = (queue_count > ($clog2(QUEUE_DEPTH) + 1)'(QUEUE_DEPTH - 4));
 
     // Credits and verdict order
     always_ff @(posedge clk) begin
       if (rst) begin
         credits      <= 3'd4;
         last_release <= 1'b0;
-        order_read   <= 5'd0;
-        order_write  <= 5'd0;
+        order_read   <= 4'd0;
+        order_write  <= 4'd0;
       end else begin
         credits     <= credits - {2'd0, send} + {2'd0, credit[s]};
-        order_read  <= order_read + {4'd0, verdict_valid[s]};
-        order_write <= order_write + {4'd0, send};
+        order_read  <= order_read + {3'd0, verdict_valid[s]};
+        order_write <= order_write + {3'd0, send};
         if (send) begin
           last_release <= send_release;
         end
@@ -347,7 +400,7 @@ module slice_steer import ha_pkg::*; (
 
     always_ff @(posedge clk) begin
       if (send) begin
-        class_order[order_write[3:0]] <= send_release;
+        class_order[order_write[2:0]] <= send_release;
       end
     end
 
@@ -362,7 +415,7 @@ module slice_steer import ha_pkg::*; (
 
     always_ff @(posedge clk) begin
       if (send) begin
-        slice_req[s]         <= send_release ? candidate[1] : candidate[0];
+        slice_req[s]         <= send_request;
         slice_req_restart[s] <= send_release ? restart[1] : restart[0];
       end
     end

@@ -31,9 +31,9 @@ module spill_fifo import ha_pkg::*; (
   // ------------------------------------------------------------------
   // State
   // ------------------------------------------------------------------
-  request_t   head_entries [4];
-  logic [1:0] head_read;
-  logic [2:0] head_count;
+  request_t   head_entries [2];
+  logic       head_read;
+  logic [1:0] head_count;
   request_t   tail_entries [2];
   logic [1:0] tail_count;
   logic [7:0] words;
@@ -46,28 +46,26 @@ module spill_fifo import ha_pkg::*; (
   logic       move;
   logic       push_head;
   logic       push_tail;
-  logic [1:0] head_write;
-  logic [2:0] head_reserved;
+  logic       head_write;
 
   // The SRAM is bypassed only when it holds nothing, so that order is kept
   assign direct    = (words == 8'd0) && !read_pending;
-  assign move      = direct && (tail_count == 2'd1) && (head_count != 3'd4);
-  assign push_head = push && direct && (tail_count == 2'd0) && (head_count != 3'd4);
+  assign move      = direct && (tail_count == 2'd1) && (head_count != 2'd2);
+  assign push_head = push && direct && (tail_count == 2'd0) && (head_count != 2'd2);
   assign push_tail = push && !push_head;
 
-  assign head_write    = head_read + head_count[1:0];
-  assign head_reserved = head_count + (read_pending ? 3'd2 : 3'd0);
+  assign head_write = head_read ^ head_count[0];
 
   assign write_request = (tail_count == 2'd2);
   assign write_data    = {{PAD{1'b0}}, tail_entries[1], {PAD{1'b0}}, tail_entries[0]};
-  assign read_request  = (words != 8'd0) && (head_reserved <= 3'd2);
+  assign read_request  = (words != 8'd0) && (head_count == 2'd0) && !read_pending;
 
   // Pad bits of the read word are never used
   logic unused_pad;
 
   assign unused_pad = ^{read_data[127 -: PAD], read_data[63 -: PAD]};
 
-  assign head_valid   = (head_count != 3'd0);
+  assign head_valid   = (head_count != 2'd0);
   assign head_request = head_entries[head_read];
 
   // ------------------------------------------------------------------
@@ -75,8 +73,8 @@ module spill_fifo import ha_pkg::*; (
   // ------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (read_pending) begin
-      head_entries[head_write]        <= read_data[$bits(request_t)-1:0];
-      head_entries[head_write + 2'd1] <= read_data[64 +: $bits(request_t)];
+      head_entries[head_write]  <= read_data[$bits(request_t)-1:0];
+      head_entries[!head_write] <= read_data[64 +: $bits(request_t)];
     end else if (move) begin
       head_entries[head_write] <= tail_entries[0];
     end else if (push_head) begin
@@ -102,8 +100,8 @@ module spill_fifo import ha_pkg::*; (
   // ------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (rst) begin
-      head_read    <= 2'd0;
-      head_count   <= 3'd0;
+      head_read    <= 1'b0;
+      head_count   <= 2'd0;
       tail_count   <= 2'd0;
       words        <= 8'd0;
       write_word   <= 7'd0;
@@ -112,8 +110,8 @@ module spill_fifo import ha_pkg::*; (
       count        <= 9'd0;
       empty        <= 1'b1;
     end else begin
-      head_read  <= head_read + {1'b0, pop};
-      head_count <= head_count - {2'd0, pop} + (read_pending ? 3'd2 : 3'd0) + {2'd0, move} + {2'd0, push_head};
+      head_read  <= head_read ^ pop;
+      head_count <= head_count - {1'b0, pop} + (read_pending ? 2'd2 : 2'd0) + {1'b0, move} + {1'b0, push_head};
 
       if (write_request || move) begin
         tail_count <= {1'b0, push_tail};

@@ -3,7 +3,8 @@
 // =====================================================================
 
 module steer_window import ha_pkg::*; #(
-  parameter bit RELEASE = 1'b0
+  parameter bit RELEASE = 1'b0,
+  parameter int DEPTH   = 4
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -36,6 +37,11 @@ module steer_window import ha_pkg::*; #(
   output logic         empty
 );
 
+  localparam int INDEX_BITS   = $clog2(DEPTH);
+  localparam int POINTER_BITS = INDEX_BITS + 1;
+
+  typedef logic [POINTER_BITS-1:0] pointer_t;
+
   typedef enum logic [1:0] {
     NORMAL,
     REFUSED,
@@ -46,12 +52,11 @@ module steer_window import ha_pkg::*; #(
   // ------------------------------------------------------------------
   // State
   // ------------------------------------------------------------------
-  request_t      entries [8];
-  logic [3:0]    head_pointer;
-  logic [3:0]    send_pointer;
-  logic [3:0]    tail_pointer;
-  logic [3:0]    scan_pointer;
-  logic [3:0]    in_flight;
+  request_t      entries [DEPTH];
+  pointer_t      head_pointer;
+  pointer_t      send_pointer;
+  pointer_t      tail_pointer;
+  pointer_t      in_flight;
   mode_t         mode;
   verdict_kind_t refusal_kind;
   logic [5:0]    refusal_blocker;
@@ -82,24 +87,27 @@ module steer_window import ha_pkg::*; #(
   // ------------------------------------------------------------------
   // Resolve
   // ------------------------------------------------------------------
-  logic [3:0] count;
-  logic       unsent;
-  logic       scan_done;
-  logic       resolve;
-  logic       pool_usable;
-  logic       scan_hit;
+  pointer_t count;
+  logic     unsent;
+  logic     scan_done;
+  logic     resolve;
+  logic     pool_usable;
+  logic     scan_hit;
 
-  assign count        = tail_pointer - head_pointer;
-  assign unsent       = (send_pointer != tail_pointer);
-  assign scan_done    = (scan_pointer == tail_pointer);
-  assign resolve      = (mode == REFUSED) && (in_flight == 4'd0) && scan_done;
-  assign head_request = entries[head_pointer[2:0]];
-  assign scan_hit     = (entries[scan_pointer[2:0]].line == head_request.line);
+  // While refused nothing is sent, so the send pointer walks the
+  // entries behind the head to look for the head's line.
+  assign count          = tail_pointer - head_pointer;
+  assign unsent         = (send_pointer != tail_pointer);
+  assign scan_done      = (send_pointer == tail_pointer);
+  assign resolve        = (mode == REFUSED) && (in_flight == '0) && scan_done;
+  assign head_request   = entries[head_pointer[INDEX_BITS-1:0]];
+  assign resend_request = entries[send_pointer[INDEX_BITS-1:0]];
+  assign scan_hit       = (resend_request.line == head_request.line);
 
   // A request parked while one of its line sits behind it in the window
   // could be overtaken on resend, so it waits at the head instead.
-  assign park_check   = resolve && (refusal_kind == VERDICT_LINE) && !refusal_retired;
-  assign park_valid   = park_check && !park_full && !park_match && !window_match;
+  assign park_check    = resolve && (refusal_kind == VERDICT_LINE) && !refusal_retired;
+  assign park_valid    = park_check && !park_full && !park_match && !window_match;
   assign park_blocker  = blocker_next;
   assign park_released = notice_retired;
 
@@ -124,17 +132,16 @@ module steer_window import ha_pkg::*; #(
     endcase
   end
 
-  assign resend_request = entries[send_pointer[2:0]];
-  assign open           = (mode == NORMAL) && !unsent && !count[3];
-  assign restart        = need_restart;
-  assign empty          = (count == 4'd0);
+  assign open    = (mode == NORMAL) && !unsent && (count != pointer_t'(DEPTH));
+  assign restart = need_restart;
+  assign empty   = (count == '0);
 
   // ------------------------------------------------------------------
   // Entries
   // ------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (append_valid) begin
-      entries[tail_pointer[2:0]] <= append_request;
+      entries[tail_pointer[INDEX_BITS-1:0]] <= append_request;
     end
   end
 
@@ -167,40 +174,39 @@ module steer_window import ha_pkg::*; #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      head_pointer <= 4'd0;
-      send_pointer <= 4'd0;
-      tail_pointer <= 4'd0;
-      scan_pointer <= 4'd0;
-      in_flight    <= 4'd0;
+      head_pointer <= '0;
+      send_pointer <= '0;
+      tail_pointer <= '0;
+      in_flight    <= '0;
       mode         <= NORMAL;
       need_restart <= 1'b0;
     end else begin
-      in_flight    <= in_flight + {3'd0, sent} - {3'd0, verdict_valid};
-      tail_pointer <= tail_pointer + {3'd0, append_valid};
+      in_flight    <= in_flight + pointer_t'(sent) - pointer_t'(verdict_valid);
+      tail_pointer <= tail_pointer + pointer_t'(append_valid);
 
       if (sent) begin
-        send_pointer <= send_pointer + 4'd1;
+        send_pointer <= send_pointer + 1'b1;
         need_restart <= 1'b0;
       end
 
       if (accept) begin
-        head_pointer <= head_pointer + 4'd1;
+        head_pointer <= head_pointer + 1'b1;
       end
 
       if (refusal) begin
         mode         <= REFUSED;
-        scan_pointer <= head_pointer + 4'd1;
+        send_pointer <= head_pointer + 1'b1;
       end
 
       if ((mode == REFUSED) && !scan_done) begin
-        scan_pointer <= scan_pointer + 4'd1;
+        send_pointer <= send_pointer + 1'b1;
       end
 
       if (resolve) begin
         if (park_check) begin
           if (park_valid && park_grant) begin
-            head_pointer <= head_pointer + 4'd1;
-            send_pointer <= head_pointer + 4'd1;
+            head_pointer <= head_pointer + 1'b1;
+            send_pointer <= head_pointer + 1'b1;
             mode         <= NORMAL;
             need_restart <= 1'b1;
           end else if (park_full || park_match || window_match) begin
