@@ -1,0 +1,144 @@
+# =====================================================================
+# Makefile: synthesis, layout and checks of Creuse-HA
+# =====================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+BUILD    := build
+LEVEL    ?= ha_slice
+SIGNOFF  := signoff
+CORES    ?= 4
+
+include tools/tools.mk
+-include flow/creuse_ha/top.mk
+-include model/model.mk
+
+.PHONY: help synth synth-summary place-slice slice-checks slice-views ci-flow equiv-ci early bench clean-slice
+
+help:
+	@echo "make synth LEVEL=ha_slice|creuse_ha   synthesis of one level"
+	@echo "make place-slice                      ha_slice through placement"
+	@echo "make ci-flow                          synthesis, placement and checks of ha_slice"
+	@echo "make equiv-ci                          placed ha_slice netlist against the RTL"
+	@echo "make early                            early sign-off of every level"
+	@echo "make bench                            sign-off's design and bench checks of the top"
+
+# ---------------------------------------------------------------------
+# Sources
+# ---------------------------------------------------------------------
+
+# Each level's files are those of its design description for sign-off
+design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
+
+MACRO_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+# Slice
+ha_slice_FILES      ?= $(call design_files,ha_slice)
+ha_slice_BLACKBOXES ?=
+ha_slice_RESETS     ?= rst
+ha_slice_MACRO_LIBS ?= $(MACRO_LIB_DIR)/fakeram_256x64.lib
+ha_slice_SDC        ?= constraints/ha_slice.sdc
+
+# Top, with every slice as the hardened block
+SLICE_VIEW_LIB        ?= $(BUILD)/ha_slice/views/ha_slice_slow.lib
+creuse_ha_FILES       ?= $(call design_files,creuse_ha)
+creuse_ha_BLACKBOXES  ?= ha_slice
+creuse_ha_RESETS      ?= rst_n reg_rst_n
+creuse_ha_MACRO_LIBS  ?= $(MACRO_LIB_DIR)/fakeram_256x128.lib $(wildcard $(SLICE_VIEW_LIB))
+creuse_ha_SDC         ?= constraints/creuse_ha.sdc
+
+# ---------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------
+SYNTH_DIR = $(BUILD)/synth/$(LEVEL)
+
+synth:
+	$(call run_synthesis,$(LEVEL),$($(LEVEL)_FILES),$($(LEVEL)_BLACKBOXES),$($(LEVEL)_MACRO_LIBS),$($(LEVEL)_SDC),$(SYNTH_DIR),$($(LEVEL)_RESETS))
+	@$(MAKE) --no-print-directory synth-summary LEVEL=$(LEVEL)
+
+synth-summary:
+	@tclsh flow/common/netlist_summary.tcl $(SYNTH_DIR)/$(LEVEL).v $(LEVEL) | tee $(SYNTH_DIR)/summary.txt
+
+# ---------------------------------------------------------------------
+# Slice layout through placement
+# ---------------------------------------------------------------------
+SLICE_CONFIG  := flow/ha_slice/config.mk
+SLICE_WORK    := $(BUILD)/ha_slice
+SLICE_RESULTS := $(SLICE_WORK)/results/asap7/ha_slice/base
+SLICE_NETLIST := $(BUILD)/synth/ha_slice/ha_slice.v
+
+place-slice: clean-slice
+	mkdir -p $(SLICE_RESULTS)
+	cp $(SLICE_NETLIST) $(SLICE_RESULTS)/1_2_yosys.v
+	cp $(ha_slice_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc
+	$(call orfs_stage,$(SLICE_CONFIG),$(SLICE_WORK),$(SLICE_RESULTS),place)
+	cp $(SLICE_RESULTS)/3_5_place_dp.def $(SLICE_WORK)/place.def
+	SLICE_RESULTS=$(SLICE_RESULTS) \
+	  $(call run_router,flow/common/report_stage.tcl,$(SLICE_WORK)/place_report.log) > /dev/null
+	@sed -n '/^summary/,$$p' $(SLICE_WORK)/place_report.log
+	PICTURE_DEF=$(SLICE_WORK)/place.def PICTURE_FILE=$(SLICE_WORK)/place.png \
+	PICTURE_LEFS=$(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+	  $(call run_viewer,flow/common/save_picture.tcl,$(SLICE_WORK)/picture.log)
+
+# Checks on the placed slice: constraints, macros and supplies
+slice-checks:
+	STAGE_SDC=$(ha_slice_SDC) STAGE_DB=$(SLICE_RESULTS)/3_place.odb \
+	STAGE_MACRO_LIBS='$(ha_slice_MACRO_LIBS)' STAGE_TARGETS=flow/ha_slice/targets.tcl \
+	  $(call run_router,flow/common/check_stage.tcl,$(SLICE_WORK)/checks.log) > /dev/null
+	@! grep -E "^(FAIL|\[WARNING STA-[0-9]+\].*not found)" $(SLICE_WORK)/checks.log
+	@grep -E "^PASS" $(SLICE_WORK)/checks.log
+	@grep -q "^checks failed: 0$$" $(SLICE_WORK)/checks.log
+
+# Views for the top from the latest slice stage (placement for now)
+SLICE_VIEWS := $(SLICE_WORK)/views
+
+slice-views:
+	mkdir -p $(SLICE_VIEWS)
+	for corner in SS TT FF; do \
+	  SLICE_VIEW_CORNER=$$corner VIEW_DIR=$(SLICE_VIEWS) VIEW_DESIGN=ha_slice \
+	  STAGE_SDC=$(ha_slice_SDC) STAGE_DB=$(SLICE_RESULTS)/3_place.odb \
+	  STAGE_MACRO_LIBS='$(ha_slice_MACRO_LIBS)' \
+	    $(call run_router,flow/common/write_views.tcl,$(SLICE_VIEWS)/$$corner.log) > /dev/null || exit 1; \
+	done
+	ls $(SLICE_VIEWS)
+
+ci-flow:
+	$(MAKE) synth LEVEL=ha_slice
+	$(MAKE) place-slice
+	$(MAKE) slice-checks
+
+clean-slice:
+	rm -rf $(SLICE_WORK)/results $(SLICE_WORK)/logs $(SLICE_WORK)/objects $(SLICE_WORK)/reports
+
+# ---------------------------------------------------------------------
+# Equivalence of the placed slice against the RTL
+# ---------------------------------------------------------------------
+# The checker refuses paths through a link, and the build folder may be one
+BUILD_REAL = $(shell mkdir -p $(BUILD) && realpath $(BUILD))
+EQUIV_DIR  = $(BUILD_REAL)/ha_slice/equiv
+
+equiv-ci:
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	STAGE_DB=$(SLICE_RESULTS)/3_place.odb EQUIV_NETLIST=$(EQUIV_DIR)/in/ha_slice.v \
+	  $(call run_router,flow/common/write_equiv_netlist.tcl,$(EQUIV_DIR)/netlist.log) > /dev/null
+	$(call write_reference,ha_slice,$(ha_slice_FILES),$(ha_slice_MACRO_LIBS),scan_out,$(EQUIV_DIR)/in/ref.v)
+	cp -r $(BUILD_REAL)/synth/ha_slice/stages $(EQUIV_DIR)/in/stages
+	tclsh tools/equiv_job.tcl $(EQUIV_DIR)/job.yaml ha_slice rst \
+	  "$(strip $(SYNTH_CELL_LIBS) $(ha_slice_MACRO_LIBS))"
+	$(call run_equivalence,$(EQUIV_DIR),job.yaml)
+
+# ---------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------
+# The slice is judged on its placed DEF, the top on its netlist
+early:
+	test -f $(SLICE_WORK)/place.def || $(MAKE) ci-flow
+	test -f $(BUILD)/synth/creuse_ha/creuse_ha.v || $(MAKE) synth LEVEL=creuse_ha
+	$(SIGNOFF) run signoff/ha_slice.toml --early $(SLICE_WORK)/place.def \
+	  --out $(BUILD)/signoff/ha_slice.early -j $(CORES)
+	$(SIGNOFF) run signoff/creuse_ha.toml --early $(BUILD)/synth/creuse_ha/creuse_ha.v \
+	  --out $(BUILD)/signoff/creuse_ha.early -j $(CORES)
+
+bench:
+	$(SIGNOFF) run signoff/creuse_ha.toml --only lock,design,bench --out $(BUILD)/signoff/creuse_ha.bench -j $(CORES)

@@ -1,0 +1,126 @@
+# ------------------------------------------------------------------
+# creuse_ha.toml: sign-off of the Creuse-HA top level
+# ------------------------------------------------------------------
+
+include = "signoff/creuse_ha.limits.toml"
+design  = "designs/creuse_ha.json"
+
+[files]
+synth = "build/synth/creuse_ha/creuse_ha.v"
+def   = "build/creuse_ha/final.def"
+gds   = "build/creuse_ha/final.gds"
+
+# Spill store
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# Directory ways, inside each slice
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# Hardened home slice, tested where it stands by the top's bench
+[[macro]]
+name = "ha_slice"
+lef  = "build/ha_slice/views/ha_slice.lef"
+gds  = "build/ha_slice/final.gds"
+lib  = { slow = "build/ha_slice/views/ha_slice_slow.lib", typical = "build/ha_slice/views/ha_slice_typ.lib", fast = "build/ha_slice/views/ha_slice_fast.lib" }
+
+# Modes, all from one SDC that reads the mode's name
+[[mode]]
+name = "func"
+sdc  = ["constraints/creuse_ha.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/creuse_ha.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/creuse_ha.sdc"]
+
+# Port budgets beyond the locked ones, as the top's constraints set them
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+input_ns  = [0.0, 4.0]              # 40% of the shift period
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = ["bist_done", "bist_fail"]
+modes     = ["func", "bist"]
+output_ns = [0.0, 0.4706]           # 40% of the core period
+
+[[timing.port]]
+name      = ["bist_done", "bist_fail"]
+modes     = ["shift"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = ["rst_n", "reg_rst_n"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]              # held by the tester through the bypass
+
+[[timing.port]]
+name      = "mesh_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name      = "mc_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.640]
+output_ns = [0.0, 0.640]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Scan is added by the layout
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Register port handshake, reg_clk to clk and back
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_port.request_level"]
+reason = "request level into clk through a two-flop cdc_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_port.done_level"]
+reason = "done level back into reg_clk through a two-flop cdc_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.held_write", "u_reg_port.held_word", "u_reg_port.held_wdata"]
+reason = "held stable while the request level is high, read only after the synchronized level rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.result_rdata", "u_reg_port.result_err"]
+reason = "held in core flops, captured in reg_clk only after the synchronized done level rises"
+
+# BIST start pin, asynchronous to clk
+[[crossing]]
+scheme = "synchroniser"
+from   = ["bist_start"]
+reason = "outside pin, through a two-flop cdc_sync"
+
+# Resets through rst_sync; in shift the tester drives them through the bypass
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["func", "bist"]
+reason = "asserted asynchronously, released through rst_sync in each domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["shift"]
+reason = "scan_en selects the reset pin past the synchronizer, so the tester holds reset while shifting"

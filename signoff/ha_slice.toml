@@ -1,0 +1,44 @@
+# ------------------------------------------------------------------
+# ha_slice.toml: sign-off of the home slice partition
+# ------------------------------------------------------------------
+
+include = "signoff/ha_slice.limits.toml"
+design  = "designs/ha_slice.json"
+
+[files]
+synth = "build/synth/ha_slice/ha_slice.v"
+def   = "build/ha_slice/final.def"
+gds   = "build/ha_slice/final.gds"
+
+# Directory ways
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# Modes, all from one SDC that reads the mode's name
+[[mode]]
+name = "func"
+sdc  = ["constraints/ha_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ha_slice.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/ha_slice.sdc"]
+
+# Port budgets: the top's flop and wire take 60% of the period
+[[timing.port]]
+name       = "*"
+input_pct  = [0, 60]
+output_pct = [0, 60]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 10
+
+# Scan is added by the layout
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
