@@ -247,7 +247,8 @@ address (``BASE <= address[39:12] <= LIMIT``) and that region's mask has
 the bit of the request's world set. ReadShared and Evict need the read
 mask. ReadUnique, CleanUnique and WriteBack need the write mask. A denied
 request is answered with Err, takes no tracker, touches no directory entry
-and adds one to ``DENIED_COUNT``. A request is checked against the table as
+and adds one to ``DENIED_COUNT``. A request with a malformed opcode is
+answered with Err and is not counted. A request is checked against the table as
 it stands when the request passes the check. The order between a register
 write to the table and a request in flight is free.
 
@@ -291,7 +292,11 @@ Evict          Shared, R a sharer  none                                      S, 
 Evict          any other           none                                      unchanged
 =============  ==================  =======================================  ========
 
-A Shared line whose last sharer leaves becomes Invalid. The grant (Comp)
+A Shared line whose last sharer leaves becomes Invalid. For a Shared
+line the MemRead may leave before, with or after the SnpInv flits, since
+memory holds the line's data. For a Unique line the MemRead follows the
+owner's SnpResp and, if the owner was dirty, the completion of its
+MemWrite. The grant (Comp)
 is sent once every SnpResp and the last memory completion have returned.
 Comp carries state Shared for ReadShared, Unique for ReadUnique and
 CleanUnique, and Invalid for WriteBack and Evict. The line stays blocked
@@ -341,8 +346,8 @@ Where requests meet on one line or one resource the outcome is as follows.
 ``rst_n`` resets the core, the mesh link and the memory port. Because the
 reset is released and asserted through synchronizers and every output
 comes from a flop, ``mesh_*_credit``, ``mesh_*_out_valid``,
-``mc_req_valid`` and ``mc_cpl_ready`` fall within three ``clk`` cycles of
-``rst_n`` falling and stay low while it is low. No transfer is accepted in
+``mc_req_valid`` and ``mc_cpl_ready`` are low from the fourth rising edge of
+``clk`` after ``rst_n`` falls and stay low while it is low. No transfer is accepted in
 that time. The router and the
 memory controller must reset their side of the link with it. The trackers,
 the spill queues, the permission table and the other core registers are
