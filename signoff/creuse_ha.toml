@@ -2,7 +2,7 @@
 # creuse_ha.toml: sign-off of the Creuse-HA top level
 # ------------------------------------------------------------------
 
-include = "signoff/creuse_ha.limits.toml"
+include = ["signoff/creuse_ha.limits.toml", "flow/creuse_ha/bumps.toml"]
 design  = "designs/creuse_ha.json"
 
 [files]

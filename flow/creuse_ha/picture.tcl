@@ -1,0 +1,16 @@
+# =====================================================================
+# picture.tcl: small picture of the placed top
+# =====================================================================
+
+set platform /opt/orfs/flow/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef $::env(PICTURE_LEFS) {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# Cells and macros only, without the wiring
+save_image -resolution 0.25 -display_option {Layers/* false} $::env(PICTURE_FILE)

@@ -1,0 +1,96 @@
+# =====================================================================
+# scan_chains.tcl: top chains stitched by clock and location
+# =====================================================================
+
+# The slices own chains 0 to 19 on their own ports. The top's clk flops
+# form chains 20 to 27 and its reg_clk flops chain 28, so no chain
+# mixes clocks. Within a clock the flops are cut into strips of equal
+# count from west to east, and each chain runs south through the west
+# half of its strip and back north, like the slice's chains.
+source $::env(COMMON_DIR)/scan_stitch.tcl
+
+set block [ord::get_db_block]
+
+# Clock port that a flop's clock pin hangs on, before the tree is built
+proc clock_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach bterm [$net getBTerms] {
+    return [$bterm getName]
+  }
+  return ""
+}
+
+# One chain of flops in the given order, from scan_in[chain] to scan_out[chain]
+proc stitch_chain {chain order} {
+  set block [ord::get_db_block]
+
+  # No chain ends on the first stage of a synchronizer
+  for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
+    if {![string match *meta* [[lindex $order $last] getName]]} {
+      break
+    }
+  }
+  if {$last >= 0 && $last < [llength $order] - 1} {
+    set moved [lindex $order $last]
+    set order [concat [lreplace $order $last $last] [list $moved]]
+  }
+
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set previous [$scan_in getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in connect $previous
+  }
+  set index 0
+  foreach flop $order {
+    [$flop findITerm SI] connect $previous
+    set previous [output_net [$flop findITerm QN] "scan_link_${chain}_$index"]
+    incr index
+  }
+
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set old_net [$scan_out getNet]
+  if {$old_net ne "NULL"} {
+    $scan_out disconnect
+    remove_dead_cone $old_net
+  }
+  $scan_out connect $previous
+  utl::info FLW 141 "scan chain $chain: [llength $order] flops"
+}
+
+# ---------------------------------------------------------------------
+# Flops by clock
+# ---------------------------------------------------------------------
+set by_clock [dict create clk {} reg_clk {}]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock [clock_of $inst]
+  if {![dict exists $by_clock $clock]} {
+    utl::error FLW 142 "scan flop [$inst getName] is clocked by '$clock', not by clk or reg_clk"
+  }
+  set box [$inst getBBox]
+  dict lappend by_clock $clock [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] \
+                                           [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# ---------------------------------------------------------------------
+# Chains
+# ---------------------------------------------------------------------
+set first_chain 20
+foreach {clock chain_count} {clk 8 reg_clk 1} {
+  set flops [lsort -integer -index 1 [dict get $by_clock $clock]]
+  set strip_size [expr {([llength $flops] + $chain_count - 1) / $chain_count}]
+  for {set strip 0} {$strip < $chain_count} {incr strip} {
+    set members [lrange $flops [expr {$strip * $strip_size}] [expr {($strip + 1) * $strip_size - 1}]]
+    set half [expr {[llength $members] / 2}]
+    set south_bound [lsort -integer -decreasing -index 2 [lrange $members 0 [expr {$half - 1}]]]
+    set north_bound [lsort -integer -index 2 [lrange $members $half end]]
+    stitch_chain [expr {$first_chain + $strip}] [lmap entry [concat $south_bound $north_bound] { lindex $entry 0 }]
+  }
+  incr first_chain $chain_count
+}

@@ -1,0 +1,47 @@
+# =====================================================================
+# top.mk: layout targets of the creuse_ha top level
+# =====================================================================
+
+TOP_CONFIG  := flow/creuse_ha/config.mk
+TOP_WORK    := $(BUILD)/creuse_ha
+TOP_RESULTS := $(TOP_WORK)/results/asap7/creuse_ha/base
+TOP_NETLIST := $(BUILD)/synth/creuse_ha/creuse_ha.v
+
+# Slice views from the slice flow
+TOP_SLICE_LEF = $(BUILD)/ha_slice/views/ha_slice.lef
+
+TOP_PICTURE_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(abspath $(TOP_SLICE_LEF))
+
+.PHONY: place-top top-bumps top-picture clean-top
+
+# ---------------------------------------------------------------------
+# Bump list
+# ---------------------------------------------------------------------
+
+# Rewritten whenever the outline moves. The grid and sign-off read it.
+top-bumps:
+	tclsh flow/creuse_ha/bumps.tcl $(TOP_SLICE_LEF) $(PLATFORM_DIR)/lef/fakeram_256x128.lef flow/creuse_ha/bumps.toml
+
+# ---------------------------------------------------------------------
+# Top layout through placement
+# ---------------------------------------------------------------------
+
+# Global placement, then repair and legal placement. The report times
+# the legal placement at SS with the slice views.
+place-top:
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
+	cp $(creuse_ha_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	$(call orfs_stage,$(TOP_CONFIG),$(TOP_WORK),$(TOP_RESULTS),$(abspath $(TOP_RESULTS))/3_place.odb)
+	TOP_RESULTS=$(abspath $(TOP_RESULTS)) TOP_STAGE=3_5_place_dp SLICE_LIB=$(abspath $(patsubst %.lef,%_slow.lib,$(TOP_SLICE_LEF))) \
+	  $(call run_router,flow/creuse_ha/report_place.tcl,$(TOP_WORK)/place_report.log) > /dev/null
+	@sed -n '/^summary/,$$p' $(TOP_WORK)/place_report.log
+	@$(MAKE) --no-print-directory top-picture
+
+top-picture:
+	PICTURE_LEFS='$(TOP_PICTURE_LEFS)' PICTURE_DEF=$(abspath $(TOP_RESULTS))/3_5_place_dp.def \
+	PICTURE_FILE=$(abspath $(TOP_WORK))/place.png \
+	  $(call run_viewer,flow/creuse_ha/picture.tcl,$(TOP_WORK)/picture.log)
+
+clean-top:
+	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/objects $(TOP_WORK)/reports
