@@ -51,6 +51,10 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # ---------------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------------
+# Enables of 16 bits or more become clock gates (ICGx1). Their test
+# enables are tied low here and joined to scan_en by the layout.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 16
+
 synthesize -stages $out_dir/stages
 
 report_results > $out_dir/results.rpt
