@@ -54,4 +54,35 @@ proc swap_scan_flops {} {
     incr swapped
   }
   utl::info FLW 11 "scan flops swapped in: $swapped, other sequential cells kept: $kept"
+
+  # Clock gates that synthesis inferred come with their test enable tied
+  # low. Shift needs every gate open, so each SE moves to scan_en.
+  set gates 0
+  set orphan_ties {}
+  foreach inst [$block getInsts] {
+    if {![string match "ICGx*" [[$inst getMaster] getName]]} {
+      continue
+    }
+    set test_enable [$inst findITerm SE]
+    set old_net [$test_enable getNet]
+    if {$old_net eq $scan_enable} {
+      continue
+    }
+    if {$old_net ne "NULL"} {
+      $test_enable disconnect
+      lappend orphan_ties $old_net
+    }
+    $test_enable connect $scan_enable
+    incr gates
+  }
+
+  # Tie cells left driving nothing go
+  foreach net [lsort -unique $orphan_ties] {
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      set driver [[lindex [$net getITerms] 0] getInst]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+    }
+  }
+  utl::info FLW 12 "clock-gate test enables moved to scan_en: $gates"
 }
