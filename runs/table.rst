@@ -1,0 +1,24 @@
+.. =====================================================================
+.. table.rst: table of implementation runs
+.. =====================================================================
+
+====================
+Creuse-HA run table
+====================
+
+Every run that decided something is listed below, with the stage it
+reached. Slack figures are at SS (0.63 V, 100 C) with 5% derates and the
+specification's uncertainty, as the flow's own timer reports them;
+placement figures use ideal clocks. Hold is before the clock tree unless
+stated. Overflow and DRC count are blank for runs that stopped before
+routing. Area is standard-cell area.
+
+======  ==========  ===========  =========  ==========  ========  ========  =====  ===========  ===========================
+Run     Level       Stage        WNS (ps)   TNS (ps)    Hold      Overflow  DRC    Area (um2)   Record
+======  ==========  ===========  =========  ==========  ========  ========  =====  ===========  ===========================
+S1      ha_slice    synthesis    +2 (est.)  0           n/a                          4,270      ``s1_slice_first_synth``
+S2      ha_slice    placement    +83.4      0           -2.8                         4,947      ``s2_slice_place``
+T1      creuse_ha   placement    -3,274.9   -167,314    +13.4                        11,922     ``t1_top_place``
+T2      creuse_ha   placement    -493       -208,000    +12                          11,841     ``t1_top_place``
+C1      both        synthesis    see record                                                     ``c1_clock_gating``
+======  ==========  ===========  =========  ==========  ========  ========  =====  ===========  ===========================
