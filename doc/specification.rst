@@ -317,3 +317,85 @@ Memory BIST runs March C- at speed on all 18 SRAMs. It starts only with
 ``test_mode`` high and ``scan_en`` low, and the slice root gates stay open
 while it runs. The results are on ``bist_done``, ``bist_fail`` and the
 ``STATUS`` and ``BIST_FAIL_MAP`` registers.
+
+8. Floorplan
+============
+
+The outline is a 1.2:1 rectangle, wider than it is tall. The four slices
+stand in one row across the middle, all in R0, with channels of 11 um
+between them (at most 12 um). A north band above them holds the mesh
+ingress, the permission check, the steering with its spill store, the
+egress, the register port and BIST. A south band below them holds the
+memory arbiter and the completion routing. A west column holds the two
+spill SRAMs, mirrored (MY) with their pins east, and a routing strip of
+about 5 um beside slice 0. Every slice touches both bands, so requests,
+forwards and responses cross its north edge and memory traffic its south
+edge, and no header crosses a channel. Over a slice the top has only M7,
+which runs north to south, so every east-west top wire runs in a band.
+
+The mesh port is on the north edge, with the input channels left of
+centre, the output channels right of centre, and ``clk`` and ``rst_n`` at
+the centre. The memory port is on the south edge, centred over the
+arbiter. Register and test pins are on the west edge.
+
+Inside a slice the four ``fakeram_256x64`` stand in one column along the
+west edge, mirrored (MY) so that their pins face east toward the tag
+compare of each way. Slice pins are on the north edge (request, verdict,
+forward and response channels) and the south edge (memory request and
+completion). The sizes below follow from the first synthesis and are
+derived in the Creuse-HA implementation document, sections 1.2 and 2.2.
+
+=====================  =================================
+Item                   Size
+=====================  =================================
+Slice                  61.56 um by 180.09 um
+Top die                303.91 um by 253.26 um
+Slice channel          11.016 um
+West column            22.03 um
+South band             8.10 um
+North band             62.91 um
+=====================  =================================
+
+9. Layers, grid and IR drop
+===========================
+
+Slices route signals on M1 to M6 and the top on M1 to M7. M8 and M9
+carry power only. The slice grid has M1 and M2 rails and M5 and M6
+straps, and its supply pins are its M6 straps. Over the path from the
+SRAM pins to the tag compare one M5 strap pair is left out, so the via
+stacks leave M3 and M4 tracks for the read data. The top grid has M5 and
+M6 straps over its own rows, M7 straps down onto the slices' M6 pins, and
+M8 and M9 straps under a bump array at 50 um pitch, VDD and VSS
+alternating. Sign-off feeds each rail at points on the M9 straps under
+each bump.
+
+The drop limit is 3% per rail at 1.25 times peak power. Static drop is
+linear in current, so this is 2.4% at the peak power that sign-off
+measures. The top is given 1.7% and the slice 0.7%, since their drops
+add. Each ``fakeram_256x64`` counts 2.0 mW and each ``fakeram_256x128``
+3.5 mW at full access. These figures replace the SRAMs' Liberty power,
+which is a placeholder.
+
+10. Budgets
+===========
+
+The main budgets are listed below. Cell counts are from synthesis with
+clock gating at 32 request trackers, and replace the plan's estimates of
+24,000 and 15,000 cells.
+
+===================================  ===========================================
+Budget                               Value
+===================================  ===========================================
+Slice cells                          about 21,500 with four SRAMs
+Top cells                            about 38,400 with two SRAMs (limit 45,000)
+Starting utilization                 53% of the top's rows, 66% of the slice's
+Mesh port delay                      470 ps in and out
+Memory port delay                    640 ps in and out
+Register port delay                  5 ns in and out
+Slice port budget                    60% of the period outside the slice
+SLVT share                           at most 28% of cells
+Idle standard-cell power             at most 15% of full load
+Static IR drop at peak               top 1.7%, slice 0.7%
+Latency                              at most 12 cycles (11 measured)
+Throughput                           one request per cycle at 95 cycles
+===================================  ===========================================
