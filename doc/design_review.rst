@@ -276,3 +276,48 @@ in the table below.
        ``rst_sync``, and the bypass applies only in shift mode
        (specification 7.2).
      - reg_reset, bist
+
+4. Protocol model findings
+==========================
+
+The two protocol models (message level and slice pipeline) were run
+before the RTL was complete. Their findings, and the answer to each, are
+listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 36 16
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - moderate
+     - A read of line L1 is refused because its victim L0 is tracked, and
+       while that verdict is in flight a WriteBack of L1 from another
+       agent is accepted through the release window, ahead of the read.
+     - Both orders are coherent. The interface now states that two reads,
+       or two releases, of one line keep their order, while a read and a
+       release of one line are served in either order (interface 6.5).
+     - collide, random, pipeline model
+   * - M2
+     - serious
+     - An agent that takes read data only after its own WriteBack has
+       completed deadlocks the line: its WriteBack of a victim line is
+       parked on the evicting tracker, which waits for that agent's
+       CompAck.
+     - Agents must take a Comp and its data, and return CompAck, without
+       waiting for their own releases (interface 6.5). The bench's agents
+       follow the rule.
+     - victims, pipeline model
+   * - M3
+     - moderate
+     - The pool status has no bit for the request pool's escape entry, so
+       a release refused for a full request pool could wait for two free
+       trackers.
+     - The top offers such a release again on a normal free entry or on
+       any tracker retirement since the refusal, which frees the escape
+       entry (specification 5.2).
+     - spill, pipeline model
