@@ -9,32 +9,31 @@
 core, all in R0. A north band above them holds the mesh ingress, the
 permission check, the steering with its spill store, the egress, the
 register port and BIST. A south band below them holds the memory arbiter
-and the completion routing. A west column holds the two spill SRAMs. Every slice touches both bands, so requests, forwards and
-responses cross its north edge and memory traffic its south edge. Over a
-slice the top has only M7, which runs north to south, so every east-west
-wire of the top runs in a band. M8 and M9 carry the supply only.
+and the completion routing. A west column holds the two spill SRAMs.
+Every slice touches both bands, so requests, forwards and responses
+cross its north edge and memory traffic its south edge. Over a slice the
+top has only M7, which runs north to south, so every east-west wire of
+the top runs in a band. M8 and M9 carry the supply only.
 
 2.1 Size
 --------
 
-The figures below come from the first synthesis of the full RTL at the
-slow corner and from the placed layout. Slices and SRAMs are counted
-apart.
+The figures below come from the synthesis and the legal placement of
+the last run (run 11 in section 2.10). Slices and
+SRAMs are counted apart.
 
 ==================================  ===========  ===========
 Figure                              Synthesis    Placement
 ==================================  ===========  ===========
-Top cells (taps excluded)           63,862       72,919
-Flops                               15,049       15,049
-Standard-cell area                  9,716 um2    11,841 um2
+Top cells (taps excluded)           37,344       43,245
+Flops                               12,519       12,519
+Clock gates                         611          611
+Standard-cell area                  n/a          8,092 um2
 ==================================  ===========  ===========
 
-The top is four times the planned 15,000 cells. The steering alone holds
-10,271 flops: two windows, a parking table and a release queue for each
-slice, and the spill FIFO heads and tails. Every flop becomes a scan flop
-after the floorplan, and ``SDFHx1`` is 0.073 um2 larger than
-``DFFHQNx1``, so the netlist that placement starts from is about
-10,810 um2.
+The limit for the top's netlist is 45,000 logic cells, 1.5 times the
+planned 30,000, so 7,656 cells (17%) remain. The registers added for
+timing (section 2.8) account for about 1,400 flops of the 12,519.
 
 2.2 Outline
 -----------
@@ -45,14 +44,23 @@ The outline follows from the slice row. Each slice is 61.56 um by
 279.288 um wide. The column takes a ``fakeram_256x128`` (16.72 um) and a
 routing strip of at least 5.3 um, rounded to 408 sites (22.032 um). The
 core is then 301.32 um wide, and the ratio of 1.2 makes it 930 rows
-(251.10 um) tall. The south band is 30 rows and the slices take 667, so
-the north band gets 233 rows (62.91 um).
+(251.10 um) tall.
+
+The south band is sized for the memory arbiter rather than for its
+wires. The arbiter's cells take about 660 um2, and they must stay within
+50 um of the memory pins, because the port registers have 500 ps to the
+pins after the 640 ps budget outside. Over that 150 um of band, a fill
+near the 0.6 placement density would need 7.3 um of rows, and the band
+also loses a strip of four rows along the core edge to the port buffers.
+The band therefore takes 56 rows (15.12 um), where the arbiter fills
+32% of its box. With 30 rows the arbiter spread along the whole band,
+and its output and arbitration paths missed by up to 100 ps. The slices
+take 667 rows, so the north band gets 207 rows (55.89 um).
 
 The rows left to the top's cells are the north band over the core width,
-the south band under the slice row and the column's foot, 21,653 um2 in
-all. The netlist fills 49.9% of them, which is under the starting 53%.
-The outline is computed from the slice and SRAM LEFs whenever the flow
-runs, and rows are added while the fill would exceed 53%.
+the south band under the slice row and the column's foot, 21,230 um2 in
+all. The placed cells fill 38.1% of them. The outline is computed from
+the slice and SRAM LEFs whenever the flow runs.
 
 The outline is given in the table below.
 
@@ -61,25 +69,23 @@ Item                    Value
 ======================  =========================================
 Die                     303.912 um by 253.260 um
 Core                    (1.296, 1.080) to (302.616, 252.180) um
-North band              62.91 um (233 rows), core width
-South band              8.10 um (30 rows), under the slices
+North band              55.89 um (207 rows), core width
+South band              15.12 um (56 rows), under the slices
 West column             22.032 um, spill SRAMs
 Channels                11.016 um (limit 12 um)
 SRAM routing strip      5.312 um
-Core utilization        78.0% (cells, taps and macros)
+Core utilization        73.0% (cells, taps and macros)
 ======================  =========================================
 
-The bands must also carry their east-west buses, which the aspect ratio
-already covers. The heaviest cut in the north band lies between slices 1
-and 2. It carries the request broadcast from the permission check (about
-60 wires), the forwards and responses of slices 0 and 1 on their way to
-the egress east of centre (about 150), the response input to slices 2
-and 3 (14), and the spill store traffic of slices 2 and 3 (about 120),
-some 340 wires. With M4 at 0.048 um and M6 at 0.064 um and about 60% of
-their tracks free of the grid and pin access, a band carries about 24
-wires per um, so it needs 14 um. The south band's heaviest cut, beside
-the arbiter, carries two slices' memory requests and completions (138
-wires) and needs 6 um, so 8.1 um is kept.
+The bands must also carry their east-west buses. The heaviest cut in the
+north band lies between slices 1 and 2. It carries the request copies
+from the permission check (about 60 wires to each side), the forwards
+and responses of slices 0 and 1 on their way to the egress (about 150),
+the response input to slices 2 and 3 (14), and the spill store traffic
+of slices 2 and 3 (about 120). With M4 at 0.048 um and M6 at 0.064 um
+and about 60% of their tracks free of the grid and pin access, a band
+carries about 24 wires per um, so the cut needs about 16 um of the
+55.89 um.
 
 2.3 Macros and pins
 -------------------
@@ -96,12 +102,12 @@ are listed below.
 =========================  ===============  ======
 Instance                   Origin (um)      Orient
 =========================  ===============  ======
-``u_slice0``               23.328, 9.180    R0
-``u_slice1``               95.904, 9.180    R0
-``u_slice2``               168.480, 9.180   R0
-``u_slice3``               241.056, 9.180   R0
-spill SRAM ``g_ram[0]``    1.296, 103.680   MY
-spill SRAM ``g_ram[1]``    1.296, 19.440    MY
+``u_slice0``               23.328, 16.200   R0
+``u_slice1``               95.904, 16.200   R0
+``u_slice2``               168.480, 16.200  R0
+``u_slice3``               241.056, 16.200  R0
+spill SRAM ``g_ram[0]``    1.296, 110.160   MY
+spill SRAM ``g_ram[1]``    1.296, 25.920    MY
 =========================  ===============  ======
 
 Pins are placed by script from port name patterns, eight tracks
@@ -125,32 +131,55 @@ The channels and the SRAM strip keep no rows: rows stop 6.48 um from
 every macro's side and 0.54 um from its top and bottom. Cells there would
 block the channel wiring, and rows that short get no taps.
 
-Global placement guides each unit into its band through regions. Global
-placement takes regions as fences both ways, so every cell joins one:
-registers by their unit's instance name (``u_<unit>``, the innermost one
-winning), and gates by a vote of the registers they touch, over six
-passes. The glue between units goes north. A strip of four rows along
-the core edge stays outside every region for the port buffers. The
-regions are removed once global placement is done, so repair and clock
-buffers are free to stand anywhere. The assignment is listed below.
+Global placement guides each unit into its band through regions, which
+it takes as fences both ways, so every cell joins one. Registers join by
+their unit's instance name (``u_<unit>``, the innermost one winning).
+Gates join by a vote of the registers that they touch over nets of up to
+24 pins, over six passes, and a last pass counts every net, so that a
+gate between two wide nets (the inverter after a select register, say)
+stays with its unit. A strip of four rows along the core edge stays
+outside every region for the port buffers. The regions are removed once
+global placement is done, so repair and clock buffers are free to stand
+anywhere.
 
-=======  ======================================================  ========
-Region   Units                                                   Fill
-=======  ======================================================  ========
-North    ``mesh_ingress``, ``perm_check``, ``slice_steer``,      57.7%
-         ``spill_queue``, ``mesh_egress``, ``reg_port``,
-         ``reg_file``, ``mbist_ctrl``
-South    ``mem_port``                                            42.4%
-=======  ======================================================  ========
+Three boxes are carved out of the bands for units that must sit by their
+pins. The egress box lies under the output pins and reaches 45 um west
+of them, so every slice's forwards and responses reach it in a cycle and
+its port registers stay within reach of their pins. The egress's
+boundary registers stay outside it, so each can stand between its
+slice's pins and the box. The memory box spans 50 um either side of the
+memory pins over the full height of the south band. The test box holds
+the copies of the BIST result beside their pins on the west edge. The
+assignment is listed below.
+
+=======  ==========================================  =====================  =====
+Region   Units                                       Box (um)               Fill
+=======  ==========================================  =====================  =====
+North    ``mesh_ingress``, ``perm_check``,           band less the boxes    43.0%
+         ``slice_steer`` with ``spill_queue``,
+         ``reg_port``, ``reg_file``,
+         ``mbist_ctrl``, egress boundary registers
+Egress   ``mesh_egress``                             108.6 to 256.1 by      26.9%
+                                                     229.2 to 251.1
+Memory   ``mem_port``                                76.6 to 226.9 by       32.5%
+                                                     2.2 to 16.2
+Test     ``bist_done`` and ``bist_fail`` registers   2.4 to 8.4 by          2.1%
+                                                     212.5 to 218.9
+=======  ==========================================  =====================  =====
+
+Two moves follow global placement. Each unit's reset register goes to
+the centre of its loads, because placement by wire length parks it at
+the edge of its loads nearest the synchronizer, where the far loads
+missed by up to 120 ps. Repair then buffers the reset as a tree from
+there, and the single wire from the synchronizer has the whole cycle.
+The port buffers go onto their pins, because they join no region and
+global placement left some of them 120 um away in the free strips.
 
 Only the SRAMs stay in the column. The logic that works with them sits
-in the north band, where the spill data goes. In a trial placement with
-the planned slice outline, the spill store's paths to the windows, the
-parking tables and the release queues missed by up to 1.7 ns with the
-store in the column, and by 0.6 ns with it in the north band. With BIST
-in the column's foot its compare of the spill data missed by 875 ps, and
-in the north band it meets. The register file stays beside the
-permission check, which reads its region registers every cycle.
+in the north band, where the spill data goes, and registers beside the
+SRAMs take the crossing to the far slices (section 2.8). The register
+file stays beside the permission check, which reads its region
+registers every cycle.
 
 2.5 Power grid
 --------------
@@ -183,13 +212,10 @@ Vias above M6 use a cut pitch of 0.078 um (M6 to M7 and M7 to M8) and
 0.114 um (M8 to M9), to keep the deck's cut spacing.
 
 Both rails pass the connectivity check. A static analysis with the bumps
-as sources, the top's cells alone at the default activity (about 85 mW
-at SS) and M8 and M9 at 0.4 ohm a square, gives 2.3% on VDD and 2.8% on
-VSS, against the top's share of 1.7%. The worst points lie in the
-west end of the north band and the foot of the column, far from a bump
-of their rail. This is an estimate, because the slices draw no current
-in it and sign-off uses the workload's activity, but the grid will need
-more metal below M8 in the north band.
+as sources, the top's cells alone at the default activity and M8 and M9
+at 0.4 ohm a square, gives 1.59% on VDD and 1.55% on VSS, against the
+top's share of 1.7%. This is an estimate, because the slices draw no
+current in it and sign-off uses the workload's activity.
 
 2.6 Constraints
 ---------------
@@ -234,43 +260,140 @@ typical view only. The exceptions, each with its reason, are these:
 
 The top's flops are stitched after global placement by clock and
 location: the ``clk`` flops into chains 20 to 27 and the ``reg_clk``
-flops into chain 28. Within a clock the flops are cut into strips of
+flops into chain 28. A flop behind a clock gate counts under the clock
+that feeds the gate. Within a clock the flops are cut into strips of
 equal count from west to east, and each chain runs south through the
-west half of its strip and back north. No chain ends on a synchronizer's
-first stage. The ``clk`` chains hold 1,870 flops each, over the 1,600 of
-the plan, because the port count fixes eight of them. Chain 28 holds 83.
+west half of its strip and back north. No chain ends on a
+synchronizer's first stage, and each scan output has a buffer of its
+own. The ``clk`` chains hold 1,554 flops each (the last 1,552), under the
+1,600 of the plan, and chain 28 holds 83.
 
-2.8 Placement results
+2.8 Registers added for timing
+------------------------------
+
+Placement showed where a path had to cross the top, or fan out, in a
+single cycle that it could not meet. Each cause was mended in the RTL by
+a register, as the table below lists. The first four keep every
+latency. The uncontended latency from a mesh flit to the first forward
+or memory request stays at 11 cycles.
+
+==================  ==============================  ===================================
+Unit                Registers                       Effect
+==================  ==============================  ===================================
+``mem_port``,       boundary register on each       the slice's valid no longer drives
+``mesh_egress``     slice channel, taken by the     every queue entry's enable, and the
+                    arbiter while its queue is      queue is written from the register
+                    empty
+``mem_port``        port register with a skid       ``mc_req_ready`` only enables the
+                    register                        port register, the arbiter loads
+                                                    while the skid register is free
+top                 one reset register per unit     no flop drives 15,000 resets, and
+                    and per slice                   outputs still fall on the third
+                                                    edge after ``rst_n`` falls
+``perm_check``      one request copy per slice      each slice's steering has its own
+                                                    copy, where one register needed
+                                                    400 ps to reach all four
+``reg_port``,       read data register, access      a read takes three core cycles,
+``reg_file``        two cycles after the request    well inside ten ``reg_clk`` cycles
+                    is seen
+``slice_steer``,    reset register per slice and    each acts one cycle after its
+``spill_queue``,    per spill FIFO, counter reset   unit's, while the slices are still
+``reg_file``                                        in reset
+``spill_queue``     access register and read data   an SRAM access takes two cycles
+                    register beside each SRAM       more, so a FIFO drains 2 requests
+                                                    in 6 cycles instead of 4
+``mbist_ctrl``      compare by 16-bit groups, then  BIST reads through the spill read
+                    over the groups                 register and ends two cycles later
+top                 copies of ``bist_done`` and     the pins follow one cycle later
+                    ``bist_fail`` for the pins
+==================  ==============================  ===================================
+
+Three changes need no register of their own. The spill FIFO writes a
+new request into its free head or tail slot whether or not it is pushed,
+so the late push only steps the counters, which take their next value by
+a choice. The permission check compares addresses through a tree of five
+levels, where synthesis had chosen a ripple chain. The steering looks up
+the class of the next verdict a cycle ahead, so a verdict enters the
+window and parking logic from a register.
+
+The spill store drains at 0.33 requests per cycle for each slice, above
+the 0.25 that a slice receives on average. The bench's saturation run
+still takes one request per cycle.
+
+2.9 Placement results
 ---------------------
 
 The placed top was timed at SS with the slices' slow views, ideal
-clocks and placement parasitics. The results are listed below.
+clocks and placement parasitics, with the constraints as sign-off reads
+them. The slices' views come from their routed layout, and their clock
+insertion (about 250 ps) is credited at their clock pins, so the paths
+out of the slices are judged as they will be once the top's tree is
+balanced to theirs. The results are listed below.
 
 ==================================  ======================
 Figure                              Value
 ==================================  ======================
-Worst setup slack                   -493 ps
-Total negative slack                -208 ns
-Worst hold slack                    +12 ps
-Top cells                           72,919
-Standard-cell area                  11,841 um2
-Worst IR drop, top cells only       2.3% VDD, 2.8% VSS
+Worst setup slack                   +19.3 ps
+Total negative slack                0 ps
+Worst hold slack                    +11.3 ps
+Top cells                           43,245
+Standard-cell area                  8,092 um2
+Worst IR drop, top cells only       1.59% VDD, 1.55% VSS
 ==================================  ======================
 
-The worst paths, grouped by start and end, are the following. Each is set
-by the fanout of the RTL more than by the floorplan.
+Only two groups of paths lie within 60 ps of the period. They are the
+SRAM read data into the read registers (+19.3 ps) and the staged write
+data into the SRAM (+35.4 ps), since those registers sit at the edge of
+the north band, up to 86 um from the lower SRAM's pins.
 
-* The slices' ``mem_req_valid`` to the ``u_mem_port`` entries (-493 ps):
-  the write enable of about 180 entry flops for each slice, spread along
-  the thin south band.
-* The slices' ``fwd_valid`` to the ``u_mesh_egress`` entries (-300 ps),
-  the same pattern in the north band.
-* ``mc_req_ready`` to the arbiter (-266 ps), after 640 ps of port
-  budget.
-* The core reset flop ``rst`` to registers across the bands, since one
-  flop drives the synchronous reset of 15,000 registers, and the
-  register read mux over the whole register file in one core cycle.
-  Both missed by 600 to 700 ps in the runs before BIST moved north.
+A global route of the placed top, for congestion only, overflows by
+254 tracks (0.0% of the die above capacity). All but 7 of them lie in
+the west column, where the SRAMs' wiring climbs to the north band on M3,
+M5 and M7.
 
-The slices' power is not yet in the IR analysis, and the clock tree,
-routing and the later stages have not been run on the top.
+The clock tree, routing and the later stages have not been run on the
+top, and hold repair waits for the tree.
+
+2.10 Closure runs
+-----------------
+
+The runs that took the top from the first placement of the new netlist
+to closure are listed below, each with the change made before it. Slack
+and area are at SS as in section 2.9. The slices' views changed to their
+routed layout before run 8.
+
+===  =====================================================  ======  ======  ========  ========  =====
+Run  Change                                                 Synth   Placed  WNS (ps)  TNS (ns)  Hold
+===  =====================================================  ======  ======  ========  ========  =====
+0    RTL as received, netlist with clock gates              34,508  41,012  -208.7    -4.16     12.0
+1    boundary registers, unit resets, staged register read  36,148  42,458  -158.9    -3.74     20.4
+2    port skid register, late push in the spill FIFO,       37,642  45,280  -2,129.7  -224.6    16.7
+     boxes for every boundary and port register
+3    one egress box in place of those boxes                 37,642  44,226  -99.6     -14.96    10.7
+4    56-row south band with a memory box, request copies,   36,448  43,316  -330.0    -44.0     11.3
+     BIST compare in two stages
+5    last vote over wide nets, reset registers to their     36,448  42,997  -320.8    -1.72     12.4
+     loads
+6    spill read register, egress boundary registers out     36,832  42,901  -58.0     -1.13     12.5
+     of the box
+7    counter reset register                                 37,290  43,567  -118.7    -1.65     17.0
+8    per-slice resets in the steering and spill FIFOs       37,167  43,512  -209.5    -1.48     12.4
+9    spill writes staged beside the SRAM, port buffers on   37,327  43,363  -194.1    -0.43     11.9
+     their pins
+10   spill reads staged, per-slice boundary resets, tree    37,448  43,794  +5.8      0         13.1
+     compare
+11   verdict class looked up a cycle ahead                  37,344  43,245  +19.3     0         11.3
+===  =====================================================  ======  ======  ========  ========  =====
+
+Run 2 failed because the boxes put the whole distance from each slice
+to the output pins into the arbitration cycle. The egress paths from the
+boundary registers near slice 0 to the port registers by the pins missed
+by up to 2.1 ns, and run 3 let each register stand where its own cycle
+allowed. Run 4 moved the memory arbiter into its box, and its select
+paths then crossed the north band, because an inverter between two wide
+nets had no vote and went north as glue. Runs 7 to 9 showed the same
+paths in the steering and the spill store from one run to the next, each
+from one register or SRAM to logic 250 um away, and each was cut by a
+register until run 10 met the period. Run 11 took the start of the
+parking paths off a table lookup and left only the SRAM crossings
+within 60 ps.

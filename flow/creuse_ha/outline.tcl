@@ -18,9 +18,10 @@ namespace eval outline {
   variable top_cell_area  10810.0
   variable start_fill     0.53
 
-  # Least north band from its east-west buses, and the south band
+  # Least north band from its east-west buses. The south band is tall
+  # enough to hold the memory arbiter within 50 um of its pins.
   variable north_bus_rows 52
-  variable south_rows     30
+  variable south_rows     56
 
   # Spill SRAMs stacked in the west column, with the strip of routing
   # that faces their pins

@@ -64,9 +64,137 @@ proc unit_prefixes {module} {
   return $prefixes
 }
 
+# ---------------------------------------------------------------------
+# Boxes carved out of the bands
+# ---------------------------------------------------------------------
+
+# The egress is kept in one box under its output pins and west of them,
+# so that every slice's forwards and responses reach it in a cycle and
+# its port registers stay near their pins. Left to itself, global
+# placement drew it against the east edge, 220 um from slice 0, and the
+# port registers 100 um from their pins. The memory arbiter is held
+# within 50 um of its pins in the same way, where it had spread along
+# the whole south band. The BIST result copies go beside their pins on
+# the west edge. Each unit's reset register joins its box.
+set pin_margin 3.0
+set egress_reach 45.0
+set memory_reach 50.0
+set egress_depth [expr {81 * $outline::row_height}]
+set holes [dict create]
+set units_of_area [dict create]
+
+proc span_of {shapes} {
+  set x1 1e9
+  set x2 -1e9
+  set y1 1e9
+  set y2 -1e9
+  foreach shape $shapes {
+    set x1 [expr {min($x1, [ord::dbu_to_microns [$shape xMin]])}]
+    set x2 [expr {max($x2, [ord::dbu_to_microns [$shape xMax]])}]
+    set y1 [expr {min($y1, [ord::dbu_to_microns [$shape yMin]])}]
+    set y2 [expr {max($y2, [ord::dbu_to_microns [$shape yMax]])}]
+  }
+  list $x1 $y1 $x2 $y2
+}
+
+proc port_pins {patterns} {
+  set shapes {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend shapes [$bterm getBBox]
+      }
+    }
+  }
+  return $shapes
+}
+
+# Name, band, box and register prefixes of each carved box
+set north_box [lindex [dict get $areas north] 0]
+set south_box [lindex [dict get $areas south] 0]
+lassign $north_box band_x1 band_y1 band_x2 band_y2
+set box_groups {}
+
+lassign [span_of [port_pins {mesh_fwd_out* mesh_rsp_out*}]] pin_x1 pin_y1 pin_x2 pin_y2
+lappend box_groups egress north \
+  [list [expr {max($band_x1, $pin_x1 - $egress_reach)}] [expr {$band_y2 - $egress_depth}] \
+        [expr {min($band_x2, $pin_x2 + $pin_margin)}] $band_y2] \
+  [list u_mesh_egress. egress_reset]
+
+# The egress's boundary registers stay out of its box, so that each can
+# stand between its slice's pins and the box. In the box, the one fed by
+# slice 0 was 85 um from its pin, after a slice output of 550 ps.
+set box_exempt [dict create egress {.fwd_boundary .rsp_boundary}]
+
+lassign $south_box band_x1 band_y1 band_x2 band_y2
+lassign [span_of [port_pins {mc_*}]] pin_x1 pin_y1 pin_x2 pin_y2
+lappend box_groups memory south \
+  [list [expr {max($band_x1, $pin_x1 - $memory_reach)}] $band_y1 \
+        [expr {min($band_x2, $pin_x2 + $memory_reach)}] $band_y2] \
+  [list u_mem_port. memory_reset]
+
+lassign $north_box band_x1 band_y1 band_x2 band_y2
+lassign [span_of [port_pins {bist_done bist_fail}]] pin_x1 pin_y1 pin_x2 pin_y2
+lappend box_groups test north \
+  [list $band_x1 [expr {max($band_y1, $pin_y1 - $pin_margin)}] \
+        [expr {$band_x1 + 2 * $pin_margin}] [expr {min($band_y2, $pin_y2 + $pin_margin)}]] \
+  [list bist_done bist_fail]
+
+# A box less the holes in it, as slabs between the holes' edges
+proc subtract_boxes {box holes} {
+  lassign $box x1 y1 x2 y2
+  set ys [list $y1 $y2]
+  foreach hole $holes {
+    lassign $hole hx1 hy1 hx2 hy2
+    if {$hx1 < $x2 && $hx2 > $x1 && $hy1 < $y2 && $hy2 > $y1} {
+      lappend ys [expr {max($y1, $hy1)}] [expr {min($y2, $hy2)}]
+    }
+  }
+  set ys [lsort -real -unique $ys]
+  set pieces {}
+  for {set i 0} {$i < [llength $ys] - 1} {incr i} {
+    set ya [lindex $ys $i]
+    set yb [lindex $ys [expr {$i + 1}]]
+    set cuts {}
+    foreach hole $holes {
+      lassign $hole hx1 hy1 hx2 hy2
+      if {$hy1 < $yb && $hy2 > $ya && $hx1 < $x2 && $hx2 > $x1} {
+        lappend cuts [list $hx1 $hx2]
+      }
+    }
+    set cursor $x1
+    foreach cut [lsort -real -index 0 $cuts] {
+      lassign $cut cx1 cx2
+      if {$cx1 > $cursor} {
+        lappend pieces [list $cursor $ya $cx1 $yb]
+      }
+      set cursor [expr {max($cursor, $cx2)}]
+    }
+    if {$cursor < $x2} {
+      lappend pieces [list $cursor $ya $x2 $yb]
+    }
+  }
+  return $pieces
+}
+
+foreach {name band box prefixes} $box_groups {
+  dict lappend holes $band $box
+}
+dict for {band band_holes} $holes {
+  set carved {}
+  foreach box [dict get $areas $band] {
+    lappend carved {*}[subtract_boxes $box $band_holes]
+  }
+  dict set areas $band $carved
+}
+foreach {name band box prefixes} $box_groups {
+  dict set areas $name [list $box]
+  dict set units_of_area $name $prefixes
+}
+
 set groups {}
 dict for {name boxes} $areas {
-  if {$name ni [dict values $units]} {
+  if {$name ni [dict values $units] && ![dict exists $units_of_area $name]} {
     continue
   }
   set region [odb::dbRegion_create $block "${name}_band"]
@@ -117,6 +245,30 @@ foreach inst [$block getInsts] {
     dict incr named $best_area
   }
 }
+# Registers of a carved box leave their unit's band for it
+foreach inst [$block getInsts] {
+  set name [string map {\\ ""} [$inst getName]]
+  dict for {area prefixes} $units_of_area {
+    set exempt 0
+    if {[dict exists $box_exempt $area]} {
+      foreach part [dict get $box_exempt $area] {
+        if {[string first $part $name] >= 0} {
+          set exempt 1
+        }
+      }
+    }
+    foreach prefix $prefixes {
+      if {!$exempt && [string first $prefix $name] == 0} {
+        if {[dict exists $member_of $inst]} {
+          dict incr named [dict get $member_of $inst] -1
+        }
+        dict set member_of $inst $area
+        dict incr named $area
+      }
+    }
+  }
+}
+
 dict for {area count} $named {
   utl::info FLW 122 "$area region: $count named cells"
 }
@@ -151,6 +303,33 @@ for {set pass 0} {$pass < 6} {incr pass} {
   }
   set member_of [dict merge $member_of $joined]
   incr added [dict size $joined]
+}
+
+# Gates between two wide nets, such as the inverter after a select
+# register, get no vote above. They join the region of most of the
+# registers on those nets, which keeps them out of the glue.
+foreach inst [$block getInsts] {
+  if {[dict exists $member_of $inst] || ![[$inst getMaster] isCore] || [$inst isFixed]} {
+    continue
+  }
+  set votes [dict create]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {[dict exists $member_of $neighbour]} {
+        dict incr votes [dict get $member_of $neighbour]
+      }
+    }
+  }
+  if {[dict size $votes]} {
+    set ranked [lsort -stride 2 -index 1 -integer -decreasing $votes]
+    dict set member_of $inst [lindex $ranked 0]
+    incr added
+  }
 }
 
 set left 0

@@ -11,14 +11,25 @@ source $::env(COMMON_DIR)/scan_stitch.tcl
 
 set block [ord::get_db_block]
 
-# Clock port that a flop's clock pin hangs on, before the tree is built
+# Clock port that a flop's clock pin hangs on, before the tree is built.
+# Synthesis puts clock gates between the port and most flops, so the
+# walk steps back through each gate to its clock input.
 proc clock_of {inst} {
   set net [[$inst findITerm CLK] getNet]
-  if {$net eq "NULL"} {
-    return ""
-  }
-  foreach bterm [$net getBTerms] {
-    return [$bterm getName]
+  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set gate ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set gate [$iterm getInst]
+      }
+    }
+    if {$gate eq ""} {
+      break
+    }
+    set net [[$gate findITerm CLK] getNet]
   }
   return ""
 }
@@ -51,13 +62,29 @@ proc stitch_chain {chain order} {
     incr index
   }
 
+  # The last flop's output may feed logic too, so the port gets a buffer
+  # of its own. A tie that still feeds logic keeps its net, renamed,
+  # because sign-off takes a net named like the port for a second driver.
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set old_net [$scan_out getNet]
+  set old_name ""
   if {$old_net ne "NULL"} {
     $scan_out disconnect
+    set old_name [$old_net getName]
     remove_dead_cone $old_net
   }
-  $scan_out connect $previous
+  set old_net [$block findNet $old_name]
+  if {$old_net ne "NULL" && $old_name eq [$scan_out getName]} {
+    $old_net rename "scan_out_tie_$chain"
+  }
+  set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set port_buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+  [$port_buffer findITerm A] connect $previous
+  [$port_buffer findITerm Y] connect $port_net
+  $scan_out connect $port_net
+  $port_buffer setLocation {*}[[lindex $order end] getLocation]
+  $port_buffer setPlacementStatus PLACED
   utl::info FLW 141 "scan chain $chain: [llength $order] flops"
 }
 

@@ -27,8 +27,10 @@ top-bumps:
 # ---------------------------------------------------------------------
 
 # Global placement, then repair and legal placement. The report times
-# the legal placement at SS with the slice views.
-place-top:
+# the legal placement at SS with the slice views. Results are cleared
+# first, because make takes the flow's own netlist database as up to
+# date while it exists.
+place-top: clean-top
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	cp $(creuse_ha_SDC) $(TOP_RESULTS)/1_2_yosys.sdc

@@ -62,7 +62,6 @@ module creuse_ha
   logic core_reset;
   logic port_reset;
   logic port_core_reset;
-  logic rst;
 
   rst_sync u_core_reset_sync (
     .clk        (clk),
@@ -85,9 +84,32 @@ module creuse_ha
     .reset      (port_core_reset)
   );
 
-  // One more stage before the fanout to the slices and units
+  // Each unit and slice takes the core reset from a register of its own,
+  // so no single flop drives every synchronous reset of the top. The
+  // depth stays one stage after the synchronizer, which lets the outputs
+  // fall on the third rising edge after rst_n falls.
+  logic [SLICES-1:0] slice_reset;
+  logic              status_reset;
+  logic              ingress_reset;
+  logic              check_reset;
+  logic              steer_reset;
+  logic              egress_reset;
+  logic              memory_reset;
+  logic              file_reset;
+  logic              access_reset;
+  logic              bist_reset;
+
   always_ff @(posedge clk) begin
-    rst <= core_reset;
+    slice_reset   <= {SLICES{core_reset}};
+    status_reset  <= core_reset;
+    ingress_reset <= core_reset;
+    check_reset   <= core_reset;
+    steer_reset   <= core_reset;
+    egress_reset  <= core_reset;
+    memory_reset  <= core_reset;
+    file_reset    <= core_reset;
+    access_reset  <= core_reset;
+    bist_reset    <= core_reset;
   end
 
   // ------------------------------------------------------------------
@@ -126,7 +148,7 @@ module creuse_ha
   // ------------------------------------------------------------------
   ha_slice u_slice0 (
     .clk            (clk),
-    .rst            (rst),
+    .rst            (slice_reset[0]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[4:0]),
@@ -162,7 +184,7 @@ module creuse_ha
 
   ha_slice u_slice1 (
     .clk            (clk),
-    .rst            (rst),
+    .rst            (slice_reset[1]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[9:5]),
@@ -198,7 +220,7 @@ module creuse_ha
 
   ha_slice u_slice2 (
     .clk            (clk),
-    .rst            (rst),
+    .rst            (slice_reset[2]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[14:10]),
@@ -234,7 +256,7 @@ module creuse_ha
 
   ha_slice u_slice3 (
     .clk            (clk),
-    .rst            (rst),
+    .rst            (slice_reset[3]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[19:15]),
@@ -279,7 +301,7 @@ module creuse_ha
   logic [SLICES-1:0] parity_seen;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (status_reset) begin
       ready_seen   <= '0;
       slices_ready <= 1'b0;
       parity_seen  <= '0;
@@ -303,7 +325,7 @@ module creuse_ha
 
   mesh_ingress u_mesh_ingress (
     .clk                (clk),
-    .rst                (rst),
+    .rst                (ingress_reset),
     .mesh_req_in_valid  (mesh_req_in_valid),
     .mesh_req_in_flit   (mesh_req_in_flit),
     .mesh_req_in_credit (mesh_req_in_credit),
@@ -327,7 +349,7 @@ module creuse_ha
   logic [27:0]           region_limit [REGIONS];
   logic [31:0]           region_mask  [REGIONS];
   logic                  allowed_valid;
-  request_t              allowed_request;
+  request_t              allowed_request [SLICES];
   logic [1:0]            allowed_slice;
   logic                  error_valid;
   logic [AGENT_BITS-1:0] error_agent;
@@ -340,7 +362,7 @@ module creuse_ha
     .REGIONS (REGIONS)
   ) u_perm_check (
     .clk             (clk),
-    .rst             (rst),
+    .rst             (check_reset),
     .decode_valid    (decode_valid),
     .decode_legal    (decode_legal),
     .decode_write    (decode_write),
@@ -376,7 +398,7 @@ module creuse_ha
 
   slice_steer u_slice_steer (
     .clk                 (clk),
-    .rst                 (rst),
+    .rst                 (steer_reset),
     .early_valid         (decode_valid),
     .early_slice         (decode_slice),
     .in_valid            (allowed_valid),
@@ -408,7 +430,7 @@ module creuse_ha
 
   mesh_egress u_mesh_egress (
     .clk                 (clk),
-    .rst                 (rst),
+    .rst                 (egress_reset),
     .home_node           (home_node),
     .fwd_valid           (slice_fwd_valid),
     .fwd                 (slice_fwd),
@@ -432,7 +454,7 @@ module creuse_ha
 
   mem_port u_mem_port (
     .clk            (clk),
-    .rst            (rst),
+    .rst            (memory_reset),
     .mem_req_valid  (slice_mem_req_valid),
     .mem_req        (slice_mem_req),
     .mem_req_credit (slice_mem_req_credit),
@@ -467,7 +489,7 @@ module creuse_ha
     .reg_rdata    (reg_rdata),
     .reg_err      (reg_err),
     .clk          (clk),
-    .core_rst     (rst),
+    .core_rst     (access_reset),
     .port_rst     (port_core_reset),
     .access_valid (access_valid),
     .access_write (access_write),
@@ -480,13 +502,15 @@ module creuse_ha
   logic        bist_request;
   logic        bist_started;
   logic        bist_busy;
+  logic        bist_finished;
+  logic        bist_failed;
   logic [17:0] bist_fail_map;
 
   reg_file #(
     .REGIONS (REGIONS)
   ) u_reg_file (
     .clk           (clk),
-    .rst           (rst),
+    .rst           (file_reset),
     .access_valid  (access_valid),
     .access_write  (access_write),
     .access_word   (access_word),
@@ -504,25 +528,28 @@ module creuse_ha
     .bist_request  (bist_request),
     .bist_started  (bist_started),
     .bist_busy     (bist_busy),
-    .bist_done     (bist_done),
-    .bist_fail     (bist_fail),
+    .bist_done     (bist_finished),
+    .bist_fail     (bist_failed),
     .bist_fail_map (bist_fail_map)
   );
 
   // ------------------------------------------------------------------
   // Memory BIST
   // ------------------------------------------------------------------
-  mbist_ctrl u_mbist_ctrl (
+  // The spill SRAMs' read data is registered beside them
+  mbist_ctrl #(
+    .READ_LATENCY (2)
+  ) u_mbist_ctrl (
     .clk            (clk),
-    .rst            (rst),
+    .rst            (bist_reset),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .bist_start_pin (bist_start),
     .bist_request   (bist_request),
     .bist_started   (bist_started),
     .bist_busy      (bist_busy),
-    .bist_done      (bist_done),
-    .bist_fail      (bist_fail),
+    .bist_done      (bist_finished),
+    .bist_fail      (bist_failed),
     .bist_fail_map  (bist_fail_map),
     .spill_enable   (spill_enable),
     .spill_ce       (spill_ce),
@@ -534,5 +561,11 @@ module creuse_ha
     .slice_done     (slice_bist_done),
     .slice_fail     (slice_bist_fail)
   );
+
+  // Copies of the result for the test pins, which lie far from BIST
+  always_ff @(posedge clk) begin
+    bist_done <= bist_finished;
+    bist_fail <= bist_failed;
+  end
 
 endmodule

@@ -160,12 +160,33 @@ module mbist_ctrl
     check_one[CHECK_STAGES:1] <= check_one[CHECK_STAGES-1:0];
   end
 
+  // The compare is split over two cycles, by 16-bit groups and then
+  // over the groups, because the read data crosses from the column.
+  logic            mismatch_valid;
+  logic [1:0][7:0] mismatch;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mismatch_valid <= 1'b0;
+    end else begin
+      mismatch_valid <= check_valid[CHECK_STAGES];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 2; m++) begin
+      for (int g = 0; g < 8; g++) begin
+        mismatch[m][g] <= (spill_rdata[m][16*g +: 16] != {16{check_one[CHECK_STAGES]}});
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst || start) begin
       spill_fail <= 2'b00;
-    end else if (check_valid[CHECK_STAGES]) begin
+    end else if (mismatch_valid) begin
       for (int m = 0; m < 2; m++) begin
-        if (spill_rdata[m] != {128{check_one[CHECK_STAGES]}}) begin
+        if (mismatch[m] != 8'd0) begin
           spill_fail[m] <= 1'b1;
         end
       end
@@ -197,7 +218,7 @@ module mbist_ctrl
 
   // The slices' done levels are read only after the spill march, which
   // runs far longer than their start takes to clear them.
-  assign spill_finished = bist_busy && !marching && (check_valid == '0);
+  assign spill_finished = bist_busy && !marching && (check_valid == '0) && !mismatch_valid;
   assign all_finished   = spill_finished && (done_seen == '1);
 
   always_ff @(posedge clk) begin

@@ -27,18 +27,36 @@ module mem_port
   localparam int SLICE_DEPTH = 4;
 
   // ------------------------------------------------------------------
-  // Cycle 10: per-slice queues
+  // Cycle 10: boundary registers and per-slice queues
   // ------------------------------------------------------------------
   logic [SLICES-1:0] queue_ready;
   logic [SLICES-1:0] queue_pop;
   mem_request_t      queue_head [SLICES];
 
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
+    logic         boundary_valid;
+    mem_request_t boundary;
     mem_request_t entry [SLICE_DEPTH];
     logic [1:0]   read_pointer;
     logic [1:0]   write_pointer;
     logic [2:0]   count;
+    logic         queue_empty;
 
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        boundary_valid <= 1'b0;
+      end else begin
+        boundary_valid <= mem_req_valid[s];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      boundary <= mem_req[s];
+    end
+
+    // Every request is written to the queue, also one that the arbiter
+    // takes straight from the boundary register. The pop then steps over
+    // it, so the write enable waits on nothing but the boundary valid.
     always_ff @(posedge clk) begin
       if (rst) begin
         read_pointer  <= 2'd0;
@@ -48,21 +66,23 @@ module mem_port
         if (queue_pop[s]) begin
           read_pointer <= read_pointer + 2'd1;
         end
-        if (mem_req_valid[s]) begin
+        if (boundary_valid) begin
           write_pointer <= write_pointer + 2'd1;
         end
-        count <= count + {2'd0, mem_req_valid[s]} - {2'd0, queue_pop[s]};
+        count <= count + {2'd0, boundary_valid} - {2'd0, queue_pop[s]};
       end
     end
 
     always_ff @(posedge clk) begin
-      if (mem_req_valid[s]) begin
-        entry[write_pointer] <= mem_req[s];
+      if (boundary_valid) begin
+        entry[write_pointer] <= boundary;
       end
     end
 
-    assign queue_ready[s] = (count != 3'd0);
-    assign queue_head[s]  = entry[read_pointer];
+    // Bypass while the queue is empty
+    assign queue_empty    = (count == 3'd0);
+    assign queue_ready[s] = boundary_valid || !queue_empty;
+    assign queue_head[s]  = queue_empty ? boundary : entry[read_pointer];
   end
 
   always_ff @(posedge clk) begin
@@ -79,7 +99,7 @@ module mem_port
   logic [1:0] last;
   logic [1:0] grant;
   logic       any;
-  logic       port_free;
+  logic       port_space;
   logic       load;
 
   always_comb begin
@@ -93,8 +113,7 @@ module mem_port
     end
   end
 
-  assign port_free = !mc_req_valid || mc_req_ready;
-  assign load      = any && port_free;
+  assign load = any && port_space;
 
   always_comb begin
     queue_pop = '0;
@@ -110,40 +129,64 @@ module mem_port
   end
 
   // ------------------------------------------------------------------
-  // Cycle 11: port register, held until taken
+  // Cycle 11: port register with a skid register
   // ------------------------------------------------------------------
-  mem_request_t chosen;
-  mem_request_t port_request;
-  logic [1:0]   port_slice;
 
-  assign chosen = queue_head[grant];
+  // The arbiter loads while the skid register is free, whatever
+  // mc_req_ready does in that cycle. Ready then only enables the port
+  // register, and what it loads is chosen by the skid valid alone.
+  typedef struct packed {
+    mem_request_t request;
+    logic [1:0]   slice;
+  } port_entry_t;
+
+  port_entry_t incoming;
+  port_entry_t skid;
+  port_entry_t port;
+  logic        skid_valid;
+  logic        taken;
+  logic        port_load;
+
+  assign incoming.request = queue_head[grant];
+  assign incoming.slice   = grant;
+
+  assign port_space = !skid_valid;
+  assign taken      = mc_req_valid && mc_req_ready;
+  assign port_load  = mc_req_valid ? (taken && (skid_valid || load)) : load;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       mc_req_valid <= 1'b0;
-    end else if (port_free) begin
-      mc_req_valid <= any;
+      skid_valid   <= 1'b0;
+    end else begin
+      mc_req_valid <= load || skid_valid || (mc_req_valid && !mc_req_ready);
+      skid_valid   <= skid_valid ? !taken : (load && mc_req_valid && !mc_req_ready);
     end
   end
 
   always_ff @(posedge clk) begin
     if (load) begin
-      port_request <= chosen;
-      port_slice   <= grant;
+      skid <= incoming;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_load) begin
+      port <= skid_valid ? skid : incoming;
     end
   end
 
   // Tag bits 11:7 and the upper opcode bit are zero
   assign mc_req_data = {27'd0,
-                        port_request.txn_id,
-                        port_request.world,
-                        port_request.line,
+                        port.request.txn_id,
+                        port.request.world,
+                        port.request.line,
                         5'd0,
-                        port_slice,
-                        port_request.tracker,
-                        port_request.agent,
+                        port.slice,
+                        port.request.tracker,
+                        port.request.agent,
                         1'b0,
-                        port_request.write};
+                        port.request.write};
 
   // ------------------------------------------------------------------
   // Completion routing by tag

@@ -44,8 +44,13 @@ module mesh_egress
   } error_t;
 
   // ------------------------------------------------------------------
-  // Cycle 10: per-slice queues
+  // Cycle 10: boundary registers and per-slice queues
   // ------------------------------------------------------------------
+
+  // Every flit is written to its queue, also one that the arbiter takes
+  // straight from the boundary register while the queue is empty. The
+  // pop then steps over it, so the write enables wait on nothing but
+  // the boundary valids.
   logic [SLICES-1:0] fwd_ready;
   logic [SLICES-1:0] fwd_pop;
   forward_t          fwd_head [SLICES];
@@ -54,14 +59,34 @@ module mesh_egress
   response_t         rsp_head [SLICES];
 
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
+    logic       fwd_boundary_valid;
+    forward_t   fwd_boundary;
     forward_t   fwd_entry [SLICE_DEPTH];
     logic [1:0] fwd_read;
     logic [1:0] fwd_write;
     logic [2:0] fwd_count;
+    logic       rsp_boundary_valid;
+    response_t  rsp_boundary;
     response_t  rsp_entry [SLICE_DEPTH];
     logic [1:0] rsp_read;
     logic [1:0] rsp_write;
     logic [2:0] rsp_count;
+
+    // Boundary registers
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        fwd_boundary_valid <= 1'b0;
+        rsp_boundary_valid <= 1'b0;
+      end else begin
+        fwd_boundary_valid <= fwd_valid[s];
+        rsp_boundary_valid <= rsp_valid[s];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      fwd_boundary <= fwd[s];
+      rsp_boundary <= rsp[s];
+    end
 
     // Forward queue
     always_ff @(posedge clk) begin
@@ -73,21 +98,21 @@ module mesh_egress
         if (fwd_pop[s]) begin
           fwd_read <= fwd_read + 2'd1;
         end
-        if (fwd_valid[s]) begin
+        if (fwd_boundary_valid) begin
           fwd_write <= fwd_write + 2'd1;
         end
-        fwd_count <= fwd_count + {2'd0, fwd_valid[s]} - {2'd0, fwd_pop[s]};
+        fwd_count <= fwd_count + {2'd0, fwd_boundary_valid} - {2'd0, fwd_pop[s]};
       end
     end
 
     always_ff @(posedge clk) begin
-      if (fwd_valid[s]) begin
-        fwd_entry[fwd_write] <= fwd[s];
+      if (fwd_boundary_valid) begin
+        fwd_entry[fwd_write] <= fwd_boundary;
       end
     end
 
-    assign fwd_ready[s] = (fwd_count != 3'd0);
-    assign fwd_head[s]  = fwd_entry[fwd_read];
+    assign fwd_ready[s] = fwd_boundary_valid || (fwd_count != 3'd0);
+    assign fwd_head[s]  = (fwd_count == 3'd0) ? fwd_boundary : fwd_entry[fwd_read];
 
     // Response queue
     always_ff @(posedge clk) begin
@@ -99,21 +124,21 @@ module mesh_egress
         if (rsp_pop[s]) begin
           rsp_read <= rsp_read + 2'd1;
         end
-        if (rsp_valid[s]) begin
+        if (rsp_boundary_valid) begin
           rsp_write <= rsp_write + 2'd1;
         end
-        rsp_count <= rsp_count + {2'd0, rsp_valid[s]} - {2'd0, rsp_pop[s]};
+        rsp_count <= rsp_count + {2'd0, rsp_boundary_valid} - {2'd0, rsp_pop[s]};
       end
     end
 
     always_ff @(posedge clk) begin
-      if (rsp_valid[s]) begin
-        rsp_entry[rsp_write] <= rsp[s];
+      if (rsp_boundary_valid) begin
+        rsp_entry[rsp_write] <= rsp_boundary;
       end
     end
 
-    assign rsp_ready[s] = (rsp_count != 3'd0);
-    assign rsp_head[s]  = rsp_entry[rsp_read];
+    assign rsp_ready[s] = rsp_boundary_valid || (rsp_count != 3'd0);
+    assign rsp_head[s]  = (rsp_count == 3'd0) ? rsp_boundary : rsp_entry[rsp_read];
   end
 
   // Credits back to the slices

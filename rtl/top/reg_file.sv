@@ -129,7 +129,10 @@ module reg_file
     end
   end
 
-  assign access_rdata = (access_write || access_err) ? 32'd0 : read_value;
+  // Read a cycle ahead of the access, while the address is held
+  always_ff @(posedge clk) begin
+    access_rdata <= (access_write || access_err) ? 32'd0 : read_value;
+  end
 
   // ------------------------------------------------------------------
   // Control registers
@@ -205,8 +208,17 @@ module reg_file
 
   assign parity_sum = {1'b0, parity_count} + {30'd0, parity_events};
 
+  // The counters lie apart from the region table, beside the events that
+  // they count, so they take the reset from a register of their own. It
+  // acts a cycle later, while no request can arrive.
+  logic counter_reset;
+
   always_ff @(posedge clk) begin
-    if (rst) begin
+    counter_reset <= rst;
+  end
+
+  always_ff @(posedge clk) begin
+    if (counter_reset) begin
       denied_count <= 32'd0;
       parity_count <= 32'd0;
     end else begin

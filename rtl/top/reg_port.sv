@@ -111,8 +111,23 @@ module reg_port (
     end
   end
 
-  // A pending access waits for the core to leave reset
-  assign access_valid = request_seen && armed && !done_level && !core_rst && !port_rst;
+  // The access waits two cycles after the request is seen, so that the
+  // register file can read in stages. A pending access also waits for
+  // the core to leave reset.
+  logic       pending;
+  logic [1:0] settle;
+
+  assign pending = request_seen && armed && !done_level;
+
+  always_ff @(posedge clk) begin
+    if (port_rst) begin
+      settle <= 2'b00;
+    end else begin
+      settle <= {settle[0] && pending, pending};
+    end
+  end
+
+  assign access_valid = settle[1] && pending && !core_rst && !port_rst;
   assign access_write = held_write;
   assign access_word  = held_word;
   assign access_wdata = held_wdata;

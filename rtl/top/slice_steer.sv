@@ -10,7 +10,7 @@ module slice_steer import ha_pkg::*; (
   input  logic [1:0]         early_slice,
 
   input  logic               in_valid,
-  input  request_t           in_request,
+  input  request_t           in_request [SLICES],
   input  logic [1:0]         in_slice,
   output logic               in_ready,
 
@@ -37,6 +37,20 @@ module slice_steer import ha_pkg::*; (
 );
 
   // ------------------------------------------------------------------
+  // Slice resets
+  // ------------------------------------------------------------------
+
+  // Each slice's steering takes the reset from a register of its own,
+  // a cycle after the rest of the unit, because one register could not
+  // reach all four across the band in a cycle. Nothing is sent or
+  // received in that cycle, since the slices are still in reset.
+  logic [SLICES-1:0] slice_reset;
+
+  always_ff @(posedge clk) begin
+    slice_reset <= {SLICES{rst}};
+  end
+
+  // ------------------------------------------------------------------
   // Slice outputs, registered on the top side of the boundary
   // ------------------------------------------------------------------
   logic [SLICES-1:0] verdict_valid;
@@ -46,19 +60,17 @@ module slice_steer import ha_pkg::*; (
   logic [SLICES-1:0] credit;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      verdict_valid <= '0;
-      credit        <= '0;
-      for (int s = 0; s < SLICES; s++) begin
-        retire[s] <= '0;
-        pool[s]   <= '0;
-      end
-    end else begin
-      verdict_valid <= slice_verdict_valid;
-      credit        <= slice_req_credit;
-      for (int s = 0; s < SLICES; s++) begin
-        retire[s] <= slice_retire[s];
-        pool[s]   <= slice_pool[s];
+    for (int s = 0; s < SLICES; s++) begin
+      if (slice_reset[s]) begin
+        verdict_valid[s] <= 1'b0;
+        credit[s]        <= 1'b0;
+        retire[s]        <= '0;
+        pool[s]          <= '0;
+      end else begin
+        verdict_valid[s] <= slice_verdict_valid[s];
+        credit[s]        <= slice_req_credit[s];
+        retire[s]        <= slice_retire[s];
+        pool[s]          <= slice_pool[s];
       end
     end
   end
@@ -115,8 +127,8 @@ module slice_steer import ha_pkg::*; (
     logic new_release;
 
     assign new_here    = in_valid && (in_slice == 2'(s));
-    assign new_read    = new_here && !in_request.opcode[2];
-    assign new_release = new_here && in_request.opcode[2];
+    assign new_read    = new_here && !in_request[s].opcode[2];
+    assign new_release = new_here && in_request[s].opcode[2];
 
     // Class of each verdict, in send order
     logic [7:0] class_order;
@@ -125,8 +137,7 @@ module slice_steer import ha_pkg::*; (
     logic       verdict_release;
     logic [1:0] class_verdict;
 
-    assign verdict_release = class_order[order_read[2:0]];
-    assign class_verdict   = {verdict_valid[s] && verdict_release, verdict_valid[s] && !verdict_release};
+    assign class_verdict = {verdict_valid[s] && verdict_release, verdict_valid[s] && !verdict_release};
 
     // Windows, queue and parking table
     logic [1:0]           open;
@@ -175,7 +186,7 @@ module slice_steer import ha_pkg::*; (
         .DEPTH   ((c == 1) ? RELEASE_DEPTH : READ_DEPTH)
       ) u_window (
         .clk            (clk),
-        .rst            (rst),
+        .rst            (slice_reset[s]),
         .append_valid   (append[c]),
         .append_request (send_request),
         .resend_taken   (resend_taken[c]),
@@ -201,7 +212,7 @@ module slice_steer import ha_pkg::*; (
 
     steer_park u_park (
       .clk             (clk),
-      .rst             (rst),
+      .rst             (slice_reset[s]),
       .retire          (retire[s]),
       .insert_valid    (park_insert),
       .insert_request  (park_insert_request),
@@ -229,9 +240,9 @@ module slice_steer import ha_pkg::*; (
       .DEPTH (QUEUE_DEPTH)
     ) u_release_queue (
       .clk          (clk),
-      .rst          (rst),
+      .rst          (slice_reset[s]),
       .push         (queue_push),
-      .push_request (in_request),
+      .push_request (in_request[s]),
       .pop          (queue_pop),
       .head_valid   (queue_head_valid),
       .head_request (queue_head),
@@ -252,8 +263,8 @@ module slice_steer import ha_pkg::*; (
     assign backlog         = {queue_head_valid, !fifo_empty[s]};
     assign backlog_valid   = {queue_head_valid, fifo_head_valid[s]};
     assign new_valid       = {new_release, new_read};
-    assign query_line[0]   = park_check[0] ? head_request[0].line : (backlog[0] ? fifo_head[s].line : in_request.line);
-    assign query_line[1]   = park_check[1] ? head_request[1].line : (backlog[1] ? queue_head.line : in_request.line);
+    assign query_line[0]   = park_check[0] ? head_request[0].line : (backlog[0] ? fifo_head[s].line : in_request[s].line);
+    assign query_line[1]   = park_check[1] ? head_request[1].line : (backlog[1] ? queue_head.line : in_request[s].line);
 
     for (genvar c = 0; c < 2; c++) begin : g_candidate
       assign replay[c]       = replay_valid && (replay_class == 1'(c));
@@ -308,7 +319,7 @@ module slice_steer import ha_pkg::*; (
         send_request = send_request | queue_head;
       end
       if (|append_new) begin
-        send_request = send_request | in_request;
+        send_request = send_request | in_request[s];
       end
     end
 
@@ -340,7 +351,7 @@ module slice_steer import ha_pkg::*; (
         park_insert_request = park_insert_request | queue_head;
       end
       if (|(source_park_grant & ~backlog)) begin
-        park_insert_request = park_insert_request | in_request;
+        park_insert_request = park_insert_request | in_request[s];
       end
     end
 
@@ -383,7 +394,7 @@ module slice_steer import ha_pkg::*; (
 
     // Credits and verdict order
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (slice_reset[s]) begin
         credits      <= 3'd4;
         last_release <= 1'b0;
         order_read   <= 4'd0;
@@ -404,9 +415,24 @@ module slice_steer import ha_pkg::*; (
       end
     end
 
+    // The class of the next verdict is looked up a cycle ahead, with the
+    // entry written in the same cycle taken directly, so a verdict starts
+    // the window and parking logic from a register.
+    logic [2:0] order_next;
+
+    assign order_next = order_read[2:0] + {2'd0, verdict_valid[s]};
+
+    always_ff @(posedge clk) begin
+      if (send && order_write[2:0] == order_next) begin
+        verdict_release <= send_release;
+      end else begin
+        verdict_release <= class_order[order_next];
+      end
+    end
+
     // Slice request register
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (slice_reset[s]) begin
         slice_req_valid[s] <= 1'b0;
       end else begin
         slice_req_valid[s] <= send;
@@ -424,7 +450,7 @@ module slice_steer import ha_pkg::*; (
     assign held[s] = !(&window_empty) || !fifo_empty[s] || queue_head_valid || !park_empty;
 
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (slice_reset[s]) begin
         slice_wake[s] <= 1'b0;
       end else begin
         slice_wake[s] <= (early_valid && (early_slice == 2'(s))) || new_here || held[s];

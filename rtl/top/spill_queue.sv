@@ -7,7 +7,7 @@ module spill_queue import ha_pkg::*; (
   input  logic               rst,
 
   input  logic [SLICES-1:0]  push,
-  input  request_t           push_request,
+  input  request_t           push_request [SLICES],
   input  logic [SLICES-1:0]  pop,
   output logic [SLICES-1:0]  head_valid,
   output request_t           head_request [SLICES],
@@ -38,11 +38,20 @@ module spill_queue import ha_pkg::*; (
   // Slice FIFOs
   // ------------------------------------------------------------------
   for (genvar s = 0; s < SLICES; s++) begin : g_fifo
+
+    // Reset a cycle late from a register beside each FIFO, as in the
+    // slices' steering that pushes and pops it
+    logic fifo_reset;
+
+    always_ff @(posedge clk) begin
+      fifo_reset <= rst;
+    end
+
     spill_fifo u_fifo (
       .clk           (clk),
-      .rst           (rst),
+      .rst           (fifo_reset),
       .push          (push[s]),
-      .push_request  (push_request),
+      .push_request  (push_request[s]),
       .pop           (pop[s]),
       .head_valid    (head_valid[s]),
       .head_request  (head_request[s]),
@@ -71,6 +80,10 @@ module spill_queue import ha_pkg::*; (
     logic         any_write;
     logic         any_read;
     logic [7:0]   address;
+    logic         staged_enable;
+    logic         staged_write;
+    logic [7:0]   staged_address;
+    logic [127:0] staged_data;
 
     // A tail pair is written in the cycle after it fills. One request
     // arrives per cycle, so the two FIFOs never need a write together and
@@ -101,12 +114,37 @@ module spill_queue import ha_pkg::*; (
       end
     end
 
+    // Every access passes a register beside the SRAM and reaches it a
+    // cycle after its grant, because the FIFOs of the far slices lie up
+    // to 280 um away. Reads and writes keep their order through it.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        staged_enable <= 1'b0;
+        staged_write  <= 1'b0;
+      end else begin
+        staged_enable <= any_write || any_read;
+        staged_write  <= any_write;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (any_write || any_read) begin
+        staged_address <= address;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (any_write) begin
+        staged_data <= write_upper ? write_data[2*m+1] : write_data[2*m];
+      end
+    end
+
     spill_ram u_spill_ram (
       .clk         (clk),
-      .ce          (any_write || any_read),
-      .we          (any_write),
-      .addr        (address),
-      .wdata       (write_upper ? write_data[2*m+1] : write_data[2*m]),
+      .ce          (staged_enable),
+      .we          (staged_write),
+      .addr        (staged_address),
+      .wdata       (staged_data),
       .rdata       (read_data[m]),
       .bist_enable (bist_enable),
       .bist_ce     (bist_ce[m]),

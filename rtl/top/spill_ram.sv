@@ -27,14 +27,23 @@ module spill_ram (
   assign ram_addr  = bist_enable ? bist_addr  : addr;
   assign ram_wdata = bist_enable ? bist_wdata : wdata;
 
+  logic [127:0] ram_rdata;
+
   fakeram_256x128 u_ram (
-    .rd_out  (rdata),
+    .rd_out  (ram_rdata),
     .addr_in (ram_addr),
     .we_in   (ram_we),
     .wd_in   (ram_wdata),
     .clk     (clk),
     .ce_in   (ram_ce)
   );
+
+  // Read data register beside the SRAM. The FIFO heads of the far slices
+  // lie up to 280 um away, which the data cannot cross in the cycle that
+  // also holds the SRAM's own clock-to-output.
+  always_ff @(posedge clk) begin
+    rdata <= ram_rdata;
+  end
 
   assign bist_rdata = rdata;
 
