@@ -187,7 +187,10 @@ and 3 the other, 256 requests each. Two-entry registers at each FIFO's head
 and tail let a short backlog bypass the SRAM. An SRAM write moves a full
 tail pair, and an SRAM read fills the head pair once it is empty, so one
 access moves two requests and a collision on one SRAM slips a cycle
-without losing a request. A FIFO drains at about 0.5 requests per cycle. When any FIFO has fewer than 16 free places, the ingress stops
+without losing a request. The SRAM's address and read data are
+registered beside it, so an access takes three cycles and a FIFO drains
+at about 0.33 requests per cycle, above the 0.25 that a slice receives on
+average. When any FIFO has fewer than 16 free places, the ingress stops
 taking requests from its buffer, so request credits stop.
 
 WriteBack and Evict are queued apart from the reads, in a four-entry
@@ -298,8 +301,9 @@ is then done whole or not at all.
 The request is captured in the ``reg_clk`` domain with its address and
 data, and passed to ``clk`` as a level through a two-flop ``cdc_sync``. The
 address and data are held stable while the level is high and are read in
-the core domain only after the synchronized level rises. The access is done
-in one core cycle and its result is held in core flops. The done level
+the core domain only after the synchronized level rises. The access takes
+three core cycles, since the read multiplexer of the register file spans
+the north band, and its result is held in core flops. The done level
 returns through a second ``cdc_sync``, and ``reg_rdata`` and ``reg_err``
 are captured in the ``reg_clk`` domain one cycle after it rises, before
 ``reg_ack`` rises.
@@ -352,8 +356,8 @@ Slice                  61.56 um by 180.09 um
 Top die                303.91 um by 253.26 um
 Slice channel          11.016 um
 West column            22.03 um
-South band             8.10 um
-North band             62.91 um
+South band             15.12 um
+North band             55.89 um
 =====================  =================================
 
 9. Layers, grid and IR drop
@@ -387,7 +391,7 @@ clock gating at 32 request trackers, and replace the plan's estimates of
 Budget                               Value
 ===================================  ===========================================
 Slice cells                          about 21,500 with four SRAMs
-Top cells                            about 38,400 with two SRAMs (limit 45,000)
+Top cells                            about 37,300 with two SRAMs (limit 45,000)
 Starting utilization                 53% of the top's rows, 66% of the slice's
 Mesh port delay                      470 ps in and out
 Memory port delay                    640 ps in and out
