@@ -59,9 +59,29 @@
   "bench": {
     "top": "creuse_ha_tb",
     "files": [
+      "tb/tb_pkg.sv",
+      "tb/tb_reg_host.sv",
+      "tb/tb_memory.sv",
+      "tb/tb_mesh.sv",
+      "tb/ha_ref_model.sv",
       "tb/creuse_ha_tb.sv"
     ],
-    "plusargs": []
+    "inc": [],
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=opcodes",
+      "+test=victims",
+      "+test=collide",
+      "+test=spill",
+      "+test=stream",
+      "+test=latency",
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=7",
+      "+test=reg_reset",
+      "+test=core_reset",
+      "+test=bist"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": null,
