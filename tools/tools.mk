@@ -12,6 +12,9 @@ EQUIV_CMD      := eqcheck
 VIEWER_CMD     := openroad -exit -no_init
 SIMULATOR_CMD  := poppy
 
+# Four-state compile-and-run, which fails on an error or assertion
+FOURSTATE_SIM  := $(SIMULATOR_CMD) sim --threads 4
+
 FLOW_HOME      ?= /opt/orfs/flow
 PLATFORM_DIR   := $(FLOW_HOME)/platforms/asap7
 CELL_LIB_DIR   := $(PLATFORM_DIR)/lib/NLDM
@@ -60,6 +63,11 @@ endef
 ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             OPENROAD_EXE=$(ROUTER_EXE) \
             DONT_USE_CELLS='$(strip $(LAYOUT_DONT_USE))'
+
+# Timing repair on the extracted routes, sourced by the flow's hook after
+# detailed routing
+export ROUTED_REPAIR_TCL  := $(abspath tools/routed_repair.tcl)
+export ROUTED_HOLD_MARGIN ?= 10
 
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* \
                    DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
