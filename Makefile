@@ -11,18 +11,24 @@ SIGNOFF  := signoff
 CORES    ?= 4
 
 include tools/tools.mk
+include signoff/checks/checks.mk
 -include flow/creuse_ha/top.mk
 -include model/model.mk
 
-.PHONY: help synth synth-summary place-slice slice-checks slice-views ci-flow equiv-ci early bench clean-slice
+.PHONY: help synth synth-summary place-slice route-slice slice slice-checks slice-views \
+        ci ci-flow equiv-ci early bench clean-slice
 
 help:
 	@echo "make synth LEVEL=ha_slice|creuse_ha   synthesis of one level"
 	@echo "make place-slice                      ha_slice through placement"
+	@echo "make route-slice                      placed ha_slice through routing to GDS"
+	@echo "make slice                            ha_slice from synthesis to GDS and views"
+	@echo "make slice-views                      LEF and Liberty of the routed ha_slice"
 	@echo "make ci-flow                          synthesis, placement and checks of ha_slice"
 	@echo "make equiv-ci                          placed ha_slice netlist against the RTL"
 	@echo "make early                            early sign-off of every level"
 	@echo "make bench                            sign-off's design and bench checks of the top"
+	@echo "make ci                               the continuous-integration sequence"
 
 # ---------------------------------------------------------------------
 # Sources
@@ -74,7 +80,7 @@ place-slice: clean-slice
 	cp $(ha_slice_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc
 	$(call orfs_stage,$(SLICE_CONFIG),$(SLICE_WORK),$(SLICE_RESULTS),place)
 	cp $(SLICE_RESULTS)/3_5_place_dp.def $(SLICE_WORK)/place.def
-	SLICE_RESULTS=$(SLICE_RESULTS) \
+	SLICE_RESULTS=$(SLICE_RESULTS) SLICE_SDC=$(ha_slice_SDC) \
 	  $(call run_router,flow/common/report_stage.tcl,$(SLICE_WORK)/place_report.log) > /dev/null
 	@sed -n '/^summary/,$$p' $(SLICE_WORK)/place_report.log
 	PICTURE_DEF=$(SLICE_WORK)/place.def PICTURE_FILE=$(SLICE_WORK)/place.png \
@@ -90,14 +96,38 @@ slice-checks:
 	@grep -E "^PASS" $(SLICE_WORK)/checks.log
 	@grep -q "^checks failed: 0$$" $(SLICE_WORK)/checks.log
 
-# Views for the top from the latest slice stage (placement for now)
+# ---------------------------------------------------------------------
+# Slice layout from placement to GDS
+# ---------------------------------------------------------------------
+SLICE_STAGES := 4_cts 5_1_grt 6_final
+
+route-slice:
+	rm -f $(SLICE_RESULTS)/4_* $(SLICE_RESULTS)/5_* $(SLICE_RESULTS)/6_*
+	$(call orfs_stage,$(SLICE_CONFIG),$(SLICE_WORK),$(SLICE_RESULTS),finish)
+	cp $(SLICE_RESULTS)/6_final.def $(SLICE_WORK)/final.def
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_WORK)/final.gds
+	for stage in $(SLICE_STAGES); do \
+	  SLICE_RESULTS=$(SLICE_RESULTS) SLICE_SDC=$(ha_slice_SDC) STAGE_NAME=$$stage \
+	    $(call run_router,flow/common/report_stage.tcl,$(SLICE_WORK)/$${stage}_report.log) > /dev/null || exit 1; \
+	  sed -n '/^summary/,$$p' $(SLICE_WORK)/$${stage}_report.log; \
+	done
+	PICTURE_DEF=$(SLICE_WORK)/final.def PICTURE_FILE=$(SLICE_WORK)/final.png PICTURE_RESOLUTION=0.2 \
+	PICTURE_LEFS=$(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+	  $(call run_viewer,flow/common/save_picture.tcl,$(SLICE_WORK)/picture.log)
+
+slice:
+	$(MAKE) ci-flow
+	$(MAKE) route-slice
+	$(MAKE) slice-views
+
+# Views for the top from the routed slice, one corner per session
 SLICE_VIEWS := $(SLICE_WORK)/views
 
 slice-views:
 	mkdir -p $(SLICE_VIEWS)
 	for corner in SS TT FF; do \
 	  SLICE_VIEW_CORNER=$$corner VIEW_DIR=$(SLICE_VIEWS) VIEW_DESIGN=ha_slice \
-	  STAGE_SDC=$(ha_slice_SDC) STAGE_DB=$(SLICE_RESULTS)/3_place.odb \
+	  STAGE_SDC=$(ha_slice_SDC) STAGE_DB=$(SLICE_RESULTS)/6_final.odb \
 	  STAGE_MACRO_LIBS='$(ha_slice_MACRO_LIBS)' \
 	    $(call run_router,flow/common/write_views.tcl,$(SLICE_VIEWS)/$$corner.log) > /dev/null || exit 1; \
 	done
@@ -142,3 +172,13 @@ early:
 
 bench:
 	$(SIGNOFF) run signoff/creuse_ha.toml --only lock,design,bench --out $(BUILD)/signoff/creuse_ha.bench -j $(CORES)
+
+# ---------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------
+ci:
+	$(SIGNOFF) run signoff/creuse_ha.toml --only lock,design,bench --out $(BUILD)/signoff/creuse_ha.ci -j $(CORES)
+	$(MAKE) ci-flow
+	$(MAKE) equiv-ci
+	$(MAKE) early
+	$(MAKE) checks checks-negative

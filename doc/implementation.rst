@@ -19,33 +19,35 @@ and the supply pins are the M6 straps.
 1.1 Size
 --------
 
-The sizes below come from the first synthesis of the full RTL and from
-the placed layout. Synthesis uses the slow corner (SS, 0.63 V, 100 C)
-with LVT, RVT and SLVT cells.
+The sizes below come from synthesis with clock gating and from the
+layout. Synthesis uses the slow corner (SS, 0.63 V, 100 C) with LVT, RVT
+and SLVT cells, and turns every enable of 16 bits or more into an
+``ICGx1`` clock gate. The layout columns count scan flops, clock and
+hold buffers and repairs, but no taps or fill.
 
-==================================  ===========  ===========
-Figure                              Synthesis    Placement
-==================================  ===========  ===========
-Cells (taps excluded)               30,644       32,985
-Flops                               6,442        6,442
-Clock gates                         1            1
-``fakeram_256x64``                  4            4
-SLVT share of cells                 2.1%         4.0%
-Standard-cell area                  4,270 um2    4,947 um2
-==================================  ===========  ===========
+==================================  ===========  ===========  ===========
+Figure                              Synthesis    Placement    Routed
+==================================  ===========  ===========  ===========
+Cells                               21,514       23,363       26,972
+Flops                               6,442        6,442        6,442
+Clock gates                         395          395          395
+``fakeram_256x64``                  4            4            4
+SLVT share of cells                 2.3%         5.2%         1.6%
+Standard-cell area                  3,542 um2    4,219 um2    4,555 um2
+Utilization of free rows            49%          58.5%        63.2%
+==================================  ===========  ===========  ===========
 
-SLVT cells must stay under 28% of all cells. The first synthesis of the
-full RTL gave 30,812 cells and 6,406 flops, against an estimate of
-24,000 cells.
+SLVT cells must stay under 28% of all cells. Clock gating took the
+netlist from 30,644 to 21,514 cells.
 
 1.2 Outline
 -----------
 
-The outline is derived from the synthesized area. Every flop becomes a
-scan flop after the floorplan, and ``SDFHx1`` (1.35 um by 0.27 um) is
-0.073 um2 larger than ``DFFHQNx1``, so the netlist grows by 470 um2 to
-about 4,740 um2. At the planned starting utilization of 66% the cells
-need 7,180 um2 of free rows.
+The outline was derived from the first synthesis, before clock gating.
+Every flop becomes a scan flop after the floorplan, and ``SDFHx1``
+(1.35 um by 0.27 um) is 0.073 um2 larger than ``DFFHQNx1``, so that
+netlist grew by 470 um2 to about 4,740 um2. At the planned starting
+utilization of 66% the cells needed 7,180 um2 of free rows.
 
 The height is set by the SRAM column. Four ``fakeram_256x64`` of 42 um
 take 168 um, and a gap of about 2.5 um is left between neighbours. The
@@ -55,7 +57,14 @@ it costs 2,809 um2 of SRAM and 384 um2 of halo. The core width is then
 
     (7,180 + 2,809 + 384) um2 / 177.93 um = 58.3 um,
 
-rounded up to 1,100 sites of 0.054 um (59.40 um). The outline is given
+rounded up to 1,100 sites of 0.054 um (59.40 um).
+
+The clock-gated netlist is smaller, and it is placed at 58.5% of the
+free rows. A core 4.6 um narrower would bring it back to 66%, which
+saves 820 um2 (7.4%) per slice and 18 um of the top's width. The top is
+already floorplanned around the present outline, so the outline is
+kept. The lower utilization leaves room for the hold buffers that the
+scan chains and the SRAM inputs need (about 2,900). The outline is given
 in the table below.
 
 ======================  =========================================
@@ -64,21 +73,20 @@ Item                    Value
 Die                     61.56 um by 180.09 um
 Core                    (1.08, 1.08) to (60.48, 179.01) um
 Free rows               7,206 um2
-Start utilization       66% (4,740 um2 of scan netlist)
-Placed utilization      68.7% (4,947 um2 after repair)
+Placed utilization      58.5% (4,219 um2)
+Routed utilization      63.2% (4,555 um2)
+Utilization target      55% to 75% of the free rows
 Place density           0.74
 ======================  =========================================
-
-The slice is 14.5 um wider than the 47 um estimated before synthesis,
-because the cell area is 1.6 times the estimate. The top's outline must
-follow.
 
 1.3 SRAMs and pins
 ------------------
 
 The SRAMs are placed by script, found by their master, in instance-name
 order with way 0 at the north. They are mirrored (MY), so their M4 pins
-face east. Each stands at the centre of its quarter of the core height.
+face east. Each stands at the centre of its quarter of the core height,
+moved by the macro placer onto the nearest position whose pins lie on
+the M4 tracks. Without that move the router finds no access to the pins.
 
 Pins are on M5, four tracks (0.192 um) apart. The groups are placed as
 follows, from west to east.
@@ -133,11 +141,14 @@ analysed yet.
 After the floorplan every ``DFFHQNx1`` to ``x3`` is rebuilt as the
 ``SDFH`` of the same size and threshold under its own name, with
 ``SE`` on ``scan_en``. Both cells have ``QN`` only, so the function is
-unchanged. After global placement the flops are cut into five strips of
+unchanged. The test enable of every clock gate moves from its tie to
+``scan_en`` at the same step, so that shift reaches every flop. After global placement the flops are cut into five strips of
 equal count from west to east, one chain each. A chain runs south
 through the western half of its strip and back north through the eastern
-half, from ``scan_in[i]`` to ``scan_out[i]``. No chain may end on a
-synchronizer's first stage (the slice has none).
+half, from ``scan_in[i]`` to ``scan_out[i]``. The last flop drives its
+``scan_out`` port through a ``BUFx2`` of its own, because its output can
+also feed logic. No chain may end on a synchronizer's first stage (the
+slice has none).
 
 Each flop passes its ``QN`` on, so a chain of odd length shows the value
 shifted in inverted at its output. The chains of the current layout are
@@ -183,21 +194,136 @@ input      705.9 ps    0 ps
 output     705.9 ps    0 ps
 =========  ==========  ==========
 
-1.7 Placement
+1.7 Layout results
+------------------
+
+The layout is timed at SS and FF in one session, with placement
+estimates before global routing and extracted wires after detailed
+routing. After the clock tree the port budgets are read again against
+the tree, as sign-off reads them. The results are given below, in ps
+unless stated otherwise.
+
+===============================  ==========  ==========  ==========  ==========
+Figure                           Placement   Clock tree  Global rt.  Routed
+===============================  ==========  ==========  ==========  ==========
+Setup WNS at SS                  +51.4       +27.2       +6.1        +10.6
+Setup TNS at SS                  0           0           0           0
+Hold WNS at SS                   -6.1        +38.2       +38.4       +34.0
+Hold WNS at FF                   -9.3        +18.8       +18.8       +18.6
+Register clock arrival at SS     ideal       257 - 275   257 - 276   257 - 276
+Cells                            23,363      26,690      26,972      26,972
+Utilization of free rows         58.5%       62.9%       63.2%       63.2%
+===============================  ==========  ==========  ==========  ==========
+
+The flow runs in its own mode, with ``scan_en`` free, so its worst setup
+endpoints are ``SE`` pins reached from ``scan_en`` at the full clock.
+Sign-off holds ``scan_en`` low in func, where setup has 28.6 ps to
+spare at SS, on a path that ends at ``u_fwd_pool.fwd``. Hold is
+repaired with a margin of 20 ps at both corners after the tree, and
+mostly pads scan links, whose ``QN`` to ``SI`` path is a wire.
+
+1.8 Clock tree
+--------------
+
+The root ``clock_gate`` is fixed four rows below the ``clk`` pin, and
+the tree is built below it and below the 395 inferred gates. The tree
+uses LVT buffers (``BUFx4`` to ``BUFx24``), which take the insertion
+delay at SS from about 330 ps with RVT buffers to 260 ps. Skew is bounded
+at 25 ps. Clock wires are estimated on M5 and by the extraction rules,
+and are routed on M4 to M6.
+
+The tree builder would put the four SRAMs on a tree of their own, clocked
+apart from the flops. Their clock pins are therefore taken off the net
+before the tree is built. Afterwards each gets a ``BUFx12f`` beside its
+pin, fed from the net above the nearest register leaf, so the SRAMs are
+clocked with the flops around them. A leaf driver alone, 15 to 35 um
+away, made them up to 70 ps late.
+
+The figures of the routed tree are given below. Arrivals are extracted,
+at SS, with the 5% late derate.
+
+=================================  ==========================
+Figure                             Value
+=================================  ==========================
+Clock buffers                      474, and 4 for the SRAMs
+Insertion delay (tree builder)     248 to 262 ps
+Register clock arrival             257 to 276 ps, median 268
+SRAM clock arrival                 265 to 274 ps
+Register skew                      19 ps
+Largest slew at a register         47 ps
+Hold buffers                       2,884
+=================================  ==========================
+
+The timer's own skew report reads 300 ps, because it pairs the root
+gate's enable flop, which is on the ungated clock and balanced with the
+registers, with the root gate's clock pin at the top of the tree. That
+pair is the root gate's enable check, which meets setup, not a skew
+between registers.
+
+1.9 Routing
+-----------
+
+Signals are routed on M2 to M6 and clocks on M4 to M6. Global routing
+keeps the platform's layer adjustment of 0.25. After detailed routing the
+timing is repaired once more on extracted wires with a hold margin of
+10 ps. The routed slice found nothing to mend there. The results are
+given below.
+
+================================  ==========
+Figure                            Value
+================================  ==========
+Global-route overflow             0 (1 track before the last pass)
+Signal wire length                243,767 um (global route)
+Detailed-route violations         0
+Antenna violations                0
+================================  ==========
+
+ASAP7 has no antenna rules, so the check finds nothing by construction.
+Fill cells close the rows, and the GDS is merged from the routed DEF.
+
+1.10 Views for the top
+----------------------
+
+The top reads the slice through an abstract LEF and Liberty at SS, TT
+and FF. Each corner is written in a session of its own from the routed
+database, with extracted wires and the tree's own latency, because with
+several corners loaded every view takes the slow clock-to-output. The
+SDC leaves out ``set_driving_cell`` for the views, because the top's own
+cells drive the slice's inputs. At the smallest load of its table, the
+first clock-to-output arc reads 216 ps at FF, 279 ps at TT and 391 ps
+at SS.
+
+1.11 Sign-off
 -------------
 
-The placed slice is timed at SS with placement parasitics and ideal
-clocks, before the clock tree. The results are given below.
+The routed slice passes every sign-off check except the mutation score
+of its bench. Timing is judged in func, shift and bist at SS, TT and FF
+on freshly extracted wires. The main figures are given below.
 
-==============================  ==========
-Figure                          Value
-==============================  ==========
-Worst setup slack               +83.4 ps
-Total negative slack            0 ps
-Worst register-to-register      +102.4 ps
-==============================  ==========
+================================  ==============================
+Figure                            Value
+================================  ==============================
+Worst setup slack, all modes      +28.6 ps
+Worst hold slack, all modes       +18.3 ps
+Clock latency                     245.6 ps
+Clock skew                        17.5 ps
+Port register skew                8.7 ps
+Clock slew                        34.3 ps
+Signal wire length                190,088 um
+Router violations                 0
+Power (bench workload)            18.6 mW, 16.2 mW of it SRAMs
+Static IR drop                    0.32% (limit 0.7%)
+Mutants caught                    16 of 30 (53.3%, at least 85%)
+================================  ==============================
 
-The worst endpoints are flops reached from ``scan_en`` in the flow's
-mode, where the enable is timed as data to every ``SE`` pin. The worst
-functional path runs from ``u_dir_pipe.lookup_request`` to
-``u_dir_pipe.decide_own_blocker``. Hold is repaired after the clock tree.
+The SRAMs' Liberty gives each ``fakeram_256x64`` about 2.06 mW at this
+workload, and the 2.0 mW of the specification is added on top of it
+rather than replacing it. The macro power is therefore counted twice,
+and the standard cells take 2.35 mW. The drop stays well inside its
+limit even so.
+
+The mutants that survive lie in the response pool's completion flit,
+the request queue's restart bits, the forward pool's targets, the
+allocation's victim state and the memory BIST. The top's bench drives
+the slice where it stands, and none of its tests observes those
+changes at the slice's ports.

@@ -15,6 +15,11 @@ gds   = "build/ha_slice/final.gds"
 name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+# Spill store of the top, whose bench runs the slice where it stands
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
 # Modes, all from one SDC that reads the mode's name
 [[mode]]
 name = "func"

@@ -21,4 +21,6 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-save_image -resolution 0.08 $::env(PICTURE_FILE)
+# Microns per pixel
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.08}]
+save_image -resolution $resolution $::env(PICTURE_FILE)

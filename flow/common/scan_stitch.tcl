@@ -56,6 +56,7 @@ proc remove_dead_cone {net} {
 
 proc stitch_scan_chains {chain_count max_length no_end_pattern} {
   set block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 
   # Scan flops with their centres
   set flops {}
@@ -108,14 +109,30 @@ proc stitch_scan_chains {chain_count max_length no_end_pattern} {
       incr index
     }
 
-    # Last flop to the scan output, in place of its tie
+    # Last flop to the scan output, in place of its tie. The flop's output
+    # may feed logic too, so the port gets a buffer of its own.
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
     set old_net [$scan_out getNet]
+    set old_name ""
     if {$old_net ne "NULL"} {
       $scan_out disconnect
+      set old_name [$old_net getName]
       remove_dead_cone $old_net
     }
-    $scan_out connect $previous
+
+    # A tie that still feeds logic keeps its net. The net is renamed,
+    # because sign-off takes a net named like the port for a second driver.
+    set old_net [$block findNet $old_name]
+    if {$old_net ne "NULL" && $old_name eq [$scan_out getName]} {
+      $old_net rename "scan_out_tie_$chain"
+    }
+    set port_buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+    [$port_buffer findITerm A] connect $previous
+    [$port_buffer findITerm Y] connect $port_net
+    $scan_out connect $port_net
+    $port_buffer setLocation {*}[[lindex $order end] getLocation]
+    $port_buffer setPlacementStatus PLACED
     utl::info FLW 21 "scan chain $chain: [llength $order] flops"
   }
 }

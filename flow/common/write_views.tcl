@@ -17,9 +17,13 @@ foreach lib [corner_libraries $corner] {
 foreach lib $::env(STAGE_MACRO_LIBS) {
   read_liberty $lib
 }
+
+# Port budgets follow the routed tree, as at sign-off
+set ::clock_tree_built 1
 source $::env(STAGE_SDC)
+set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-estimate_parasitics -placement
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 set names {SS slow TT typ FF fast}
 write_timing_model -library_name ${design}_[dict get $names $corner] \

@@ -20,6 +20,12 @@ export SLICE_SDC           = $(SDC_FILE)
 export CORNER        = WC
 export ASAP7_USE_VT  = RVT LVT SLVT
 
+# Repair sees setup and hold at SS and hold at FF. The SRAM has one
+# typical view, which serves both corners.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
@@ -56,11 +62,26 @@ export SCAN_CHAINS     = 5
 export SCAN_CHAIN_MAX  = 1600
 
 # ---------------------------------------------------------------------
-# Clock tree and later stages
+# Clock tree
 # ---------------------------------------------------------------------
+export PRE_CTS_TCL            = $(SLICE_FLOW_DIR)pre_cts.tcl
+
+# LVT buffers take the insertion delay at SS from about 340 to 290 ps
+CLOCK_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+                 BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CTS_ARGS               = -max_skew 25 -apply_ndr half -buf_list {$(CLOCK_BUFFERS)}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(SLICE_FLOW_DIR)post_cts.tcl
 export HOLD_SLACK_MARGIN      = 20
 export SETUP_SLACK_MARGIN     = 0
 
-export NUM_CORES = 8
+# ---------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL  = $(SLICE_FLOW_DIR)pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(SLICE_FLOW_DIR)post_global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(SLICE_FLOW_DIR)post_detail_route.tcl
+export POST_FILLCELL_TCL     = $(SLICE_FLOW_DIR)post_fillcell.tcl
+export SKIP_REPORT_METRICS   = 1
+
+export NUM_CORES = 4

@@ -24,7 +24,8 @@ if {[llength $rams] != 4} {
 }
 set rams [lmap entry [lsort -dictionary -index 0 $rams] { lindex $entry 1 }]
 
-# Even pitch over the core height, way 0 at the north
+# Even pitch over the core height, way 0 at the north. The placer moves
+# each a little further, so that its M4 pins lie on the M4 tracks.
 set ram_height [ord::dbu_to_microns [[[lindex $rams 0] getMaster] getHeight]]
 set slot [expr {$core_height / [llength $rams]}]
 set index 0
@@ -32,6 +33,6 @@ foreach ram $rams {
   set y [expr {$core_y + $core_height - ($index + 1) * $slot + ($slot - $ram_height) / 2}]
   set y [expr {$core_y + $row_height * round(($y - $core_y) / $row_height)}]
   set x $core_x
-  place_macro -macro_name [$ram getName] -location [list $x $y] -orientation MY -exact
+  place_macro -macro_name [$ram getName] -location [list $x $y] -orientation MY
   incr index
 }

@@ -7,6 +7,7 @@ source $::env(COMMON_DIR)/scan_stitch.tcl
 
 # Chains must not end on the first stage of a cdc_sync (its meta flop)
 stitch_scan_chains $::env(SCAN_CHAINS) $::env(SCAN_CHAIN_MAX) "*meta*"
+global_connect
 
 # The new scan nets need a first estimate before resizing
 estimate_parasitics -placement

@@ -3,7 +3,7 @@
 # =====================================================================
 
 # Read by the stage checks; values from the implementation document
-set target_utilization  {0.60 0.75}
+set target_utilization  {0.55 0.75}
 set target_macro_orient MY
 set target_pin_edges {
   south {mem_req_valid mem_req* mem_req_credit cpl_valid cpl_tracker*}
