@@ -15,6 +15,9 @@ SIMULATOR_CMD  := poppy
 # Four-state compile-and-run, which fails on an error or assertion
 FOURSTATE_SIM  := $(SIMULATOR_CMD) sim --threads 4
 
+# Netlists run from X with the cells' timing off
+NETLIST_SIM_OPTIONS := -nospecify
+
 FLOW_HOME      ?= /opt/orfs/flow
 PLATFORM_DIR   := $(FLOW_HOME)/platforms/asap7
 CELL_LIB_DIR   := $(PLATFORM_DIR)/lib/NLDM
