@@ -12,6 +12,7 @@ CORES    ?= 4
 
 include tools/tools.mk
 include signoff/checks/checks.mk
+include signoff/checks/netlist_checks.mk
 -include flow/creuse_ha/top.mk
 -include model/model.mk
 
@@ -162,7 +163,7 @@ equiv-ci:
 # Sign-off
 # ---------------------------------------------------------------------
 # The slice is judged on its placed DEF, the top on its netlist
-early:
+early: sram-views
 	test -f $(SLICE_WORK)/place.def || $(MAKE) ci-flow
 	test -f $(BUILD)/synth/creuse_ha/creuse_ha.v || $(MAKE) synth LEVEL=creuse_ha
 	$(SIGNOFF) run signoff/ha_slice.toml --early $(SLICE_WORK)/place.def \
@@ -170,15 +171,28 @@ early:
 	$(SIGNOFF) run signoff/creuse_ha.toml --early $(BUILD)/synth/creuse_ha/creuse_ha.v \
 	  --out $(BUILD)/signoff/creuse_ha.early -j $(CORES)
 
-bench:
+bench: sram-views
 	$(SIGNOFF) run signoff/creuse_ha.toml --only lock,design,bench --out $(BUILD)/signoff/creuse_ha.bench -j $(CORES)
+
+# SRAM Liberty copies without power groups, for every sign-off run
+SRAM_VIEWS := $(BUILD)/views/fakeram_256x64.lib $(BUILD)/views/fakeram_256x128.lib
+
+sram-views: $(SRAM_VIEWS)
+
+$(BUILD)/views/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib flow/common/strip_sram_power.py
+	mkdir -p $(dir $@)
+	python3 flow/common/strip_sram_power.py $< $@
 
 # ---------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------
-ci:
-	$(SIGNOFF) run signoff/creuse_ha.toml --only lock,design,bench --out $(BUILD)/signoff/creuse_ha.ci -j $(CORES)
+# The sign-off's own checks of the RTL and bench, the slice through
+# placement with its equivalence, early sign-off of both levels, and the
+# project's checks that need no routed layout.
+ci: sram-views
+	$(SIGNOFF) run signoff/creuse_ha.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/creuse_ha.ci -j $(CORES)
 	$(MAKE) ci-flow
 	$(MAKE) equiv-ci
 	$(MAKE) early
-	$(MAKE) checks checks-negative
+	$(MAKE) check-xprop check-xprop-negative
+	$(MAKE) check-targets-ci check-targets-negative

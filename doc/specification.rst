@@ -392,7 +392,7 @@ Budget                               Value
 ===================================  ===========================================
 Slice cells                          about 21,500 with four SRAMs
 Top cells                            about 37,300 with two SRAMs (limit 45,000)
-Starting utilization                 53% of the top's rows, 66% of the slice's
+Starting utilization                 53% over the core (52% placed)
 Mesh port delay                      470 ps in and out
 Memory port delay                    640 ps in and out
 Register port delay                  5 ns in and out

@@ -14,11 +14,15 @@ gds   = "build/creuse_ha/final.gds"
 [[macro]]
 name  = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
+# Copy without power groups: the SRAM power comes from the limits alone
+lib   = { slow = "build/views/fakeram_256x128.lib", typical = "build/views/fakeram_256x128.lib", fast = "build/views/fakeram_256x128.lib" }
 
 # Directory ways, inside each slice
 [[macro]]
 name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
+# Copy without power groups: the SRAM power comes from the limits alone
+lib   = { slow = "build/views/fakeram_256x64.lib", typical = "build/views/fakeram_256x64.lib", fast = "build/views/fakeram_256x64.lib" }
 
 # Hardened home slice, tested where it stands by the top's bench
 [[macro]]

@@ -14,11 +14,15 @@ gds   = "build/ha_slice/final.gds"
 [[macro]]
 name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
+# Copy without power groups: the SRAM power comes from the limits alone
+lib   = { slow = "build/views/fakeram_256x64.lib", typical = "build/views/fakeram_256x64.lib", fast = "build/views/fakeram_256x64.lib" }
 
 # Spill store of the top, whose bench runs the slice where it stands
 [[macro]]
 name  = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
+# Copy without power groups: the SRAM power comes from the limits alone
+lib   = { slow = "build/views/fakeram_256x128.lib", typical = "build/views/fakeram_256x128.lib", fast = "build/views/fakeram_256x128.lib" }
 
 # Modes, all from one SDC that reads the mode's name
 [[mode]]

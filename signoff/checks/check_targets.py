@@ -14,11 +14,12 @@ import sys
 
 # Utilization is the standard-cell area over the free core area for the
 # slice, and all cells and SRAMs of the block, the slices' own included,
-# over the core for the top. Both are planned at the start of placement
-# and may drift a few points as placement buffers the design.
+# over the core for the top. The top's figure holds the block to its
+# starting 53%. The slice's outline was fixed before clock gating cut its
+# netlist by a third, so its range only bounds it for routing.
 TARGETS = {
     "ha_slice": {
-        "utilization":   (60.0, 72.0),       # planned 66% of free area
+        "utilization":   (50.0, 72.0),       # 54% once clock gating shrank the netlist
         "top_layer":     "M6",
         "orientations":  {"fakeram_256x64": "FN"},
         "keep_out":      (2.16, 1.08),       # um beside and above macros

@@ -8,7 +8,7 @@ CHECK_CASES  := tests/cases
 CHECKS_PYTHON ?= python3
 CHECKS_OPENROAD ?= openroad -exit -no_init
 
-.PHONY: checks checks-negative \
+.PHONY: checks checks-negative check-targets-ci \
         check-xprop check-xprop-negative \
         check-targets check-targets-negative \
         check-slvt check-slvt-negative \
@@ -81,6 +81,11 @@ check-targets:
 	$(CHECKS_PYTHON) $(CHECKS_DIR)/check_targets.py creuse_ha --def $(TARGETS_TOP_DEF) \
 	  --slice-def $(TARGETS_SLICE_DEF) --config flow/creuse_ha/config.mk $(TARGETS_TOP_LEFS) || status=1; \
 	exit $$status
+
+# CI places only the slice
+check-targets-ci:
+	$(CHECKS_PYTHON) $(CHECKS_DIR)/check_targets.py ha_slice --def $(TARGETS_SLICE_DEF) \
+	  --config flow/ha_slice/config.mk $(TARGETS_SLICE_LEFS)
 
 # A hand-written slice and top that miss every target they hold
 TARGETS_SLICE_MISSES := utilization|macro orientation|keep-outs|pin sides|routing layers|scan chains
