@@ -646,8 +646,10 @@ module creuse_ha_tb;
   endtask
 
   task automatic run_collide();
-    logic [3:0] pattern[6] = '{MESH_READ_SHARED, MESH_READ_UNIQUE, MESH_READ_SHARED, MESH_CLEAN_UNIQUE,
-                               MESH_EVICT, MESH_READ_SHARED};
+    logic [3:0]  pattern[6] = '{MESH_READ_SHARED, MESH_READ_UNIQUE, MESH_READ_SHARED, MESH_CLEAN_UNIQUE,
+                                MESH_EVICT, MESH_READ_SHARED};
+    int unsigned forwards_before;
+    int unsigned responses_before;
     bring_up();
     u_memory.read_latency   = 30;
     u_memory.latency_spread = 60;
@@ -748,6 +750,32 @@ module creuse_ha_tb;
     void'(u_mesh.issue(5'd10, MESH_READ_SHARED, block_line(304)));
     void'(u_mesh.issue(5'd8, MESH_WRITE_BACK, block_line(304)));
     wait_quiet();
+
+    // The router returns 12 credits beyond the 8 it owes on each output channel and then holds
+    // the returns back. The counters saturate at 15, so exactly 15 SnpInv and 15 Comp leave.
+    for (int agent = 0; agent < 24; agent++) begin
+      void'(u_mesh.issue(5'(agent), MESH_READ_SHARED, block_line(306)));
+    end
+    wait_quiet();
+    u_mesh.credit_delay = 400;
+    u_mesh.lend_credits(12);
+    wait_cycles(40);
+    forwards_before  = u_mesh.forwards;
+    responses_before = u_mesh.response_flits;
+    void'(u_mesh.issue(5'd30, MESH_READ_UNIQUE, block_line(306)));
+    for (int agent = 0; agent < 20; agent++) begin
+      void'(u_mesh.issue(5'(agent), MESH_EVICT, block_line(1500 + agent)));
+    end
+    wait_cycles(300);
+    if (u_mesh.forwards - forwards_before != 15) begin
+      fail($sformatf("%0d forward flits sent on 20 lent credits, expected 15", u_mesh.forwards - forwards_before));
+    end
+    if (u_mesh.response_flits - responses_before != 15) begin
+      fail($sformatf("%0d response flits sent on 20 lent credits, expected 15",
+                     u_mesh.response_flits - responses_before));
+    end
+    wait_quiet();
+    u_mesh.credit_delay = 0;
 
     // Every agent at one line
     for (int agent = 0; agent < 32; agent++) begin
@@ -912,9 +940,19 @@ module creuse_ha_tb;
   // ------------------------------------------------------------------
   // Run stream
   // ------------------------------------------------------------------
+  // Next read of a slice in the pool test, from agents in turn
+  int unsigned pool_sent[4] = '{0, 0, 0, 0};
+
+  task automatic pool_read(input int slice);
+    void'(u_mesh.issue(5'(pool_sent[slice] % 32), MESH_READ_SHARED,
+                       slice_line(2'(slice), pool_sent[slice], 20000)));
+    pool_sent[slice]++;
+  endtask
+
   task automatic run_stream();
     longint unsigned first;
     longint unsigned last;
+    int unsigned     comps_before;
     bring_up();
     for (int i = 0; i < 256; i++) begin
       void'(u_mesh.issue(5'(i % 32), MESH_READ_SHARED, block_line(4096 + i)));
@@ -953,6 +991,51 @@ module creuse_ha_tb;
     end
     wait_cycles(400);
     u_memory.ready_percent = 100;
+    wait_quiet();
+
+    // Reads to one slice at gaps of 0, 1, 2 and 3 cycles, the gaps filled with reads to the
+    // other slices, then more reads until every slice has 40 and its pool is exhausted
+    u_memory.read_latency = 2000;
+    for (int target = 0; target < 4; target++) begin
+      for (int round = 0; round < 3; round++) begin
+        for (int gap = 0; gap < 4; gap++) begin
+          pool_read(target);
+          for (int k = 0; k < gap; k++) begin
+            pool_read((target + 1 + k) % 4);
+          end
+        end
+      end
+    end
+    for (int i = 0; i < 40; i++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        if (pool_sent[slice] < 40) begin
+          pool_read(slice);
+        end
+      end
+    end
+    wait_cycles(600);
+
+    // 31 reads hold distinct trackers and the escape entry stays free for an Evict
+    for (int slice = 0; slice < 4; slice++) begin
+      if (u_memory.reads_waiting(2'(slice)) != 31) begin
+        fail($sformatf("slice %0d holds %0d MemReads with 40 reads sent, expected 31",
+                       slice, u_memory.reads_waiting(2'(slice))));
+      end
+      if (u_memory.trackers_waiting(2'(slice)) != u_memory.reads_waiting(2'(slice))) begin
+        fail($sformatf("slice %0d: %0d MemReads outstanding name only %0d trackers", slice,
+                       u_memory.reads_waiting(2'(slice)), u_memory.trackers_waiting(2'(slice))));
+      end
+    end
+    comps_before = u_mesh.comps;
+    for (int slice = 0; slice < 4; slice++) begin
+      void'(u_mesh.issue(5'd31, MESH_EVICT, slice_line(2'(slice), 60, 20000)));
+    end
+    wait_cycles(200);
+    if (u_mesh.comps != comps_before + 4) begin
+      fail($sformatf("%0d of 4 Evicts completed while the reads hold every normal tracker",
+                     u_mesh.comps - comps_before));
+    end
+    u_memory.read_latency = 95;
     finish_run();
   endtask
 

@@ -20,6 +20,7 @@ module tb_memory
 
   typedef struct packed {
     logic [63:0] due;
+    logic        write;
     logic [11:0] tag;
   } completion_t;
 
@@ -45,6 +46,27 @@ module tb_memory
     return pending.size() + ((mc_cpl_valid === 1'b1) ? 1 : 0);
   endfunction
 
+  // MemReads of one slice not yet completed, and the trackers their tags name
+  function automatic int unsigned reads_waiting(input logic [1:0] slice);
+    int unsigned count = 0;
+    foreach (pending[i]) begin
+      if (!pending[i].write && pending[i].tag[6:5] == slice) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic int unsigned trackers_waiting(input logic [1:0] slice);
+    bit seen[bit [4:0]];
+    foreach (pending[i]) begin
+      if (!pending[i].write && pending[i].tag[6:5] == slice) begin
+        seen[pending[i].tag[4:0]] = 1'b1;
+      end
+    end
+    return seen.num();
+  endfunction
+
   // ------------------------------------------------------------------
   // Requests and completions
   // ------------------------------------------------------------------
@@ -62,8 +84,9 @@ module tb_memory
 
       // Accept
       if (mc_req_valid === 1'b1 && mc_req_ready === 1'b1) begin
-        entry.tag = mc_req_data[18:7];
-        if (mc_req_data[1:0] == 2'd1) begin
+        entry.tag   = mc_req_data[18:7];
+        entry.write = mc_req_data[1:0] == 2'd1;
+        if (entry.write) begin
           entry.due = cycle + write_latency;
           writes++;
         end else begin

@@ -29,6 +29,7 @@ module tb_mesh
   localparam int OUTPUT_BUFFER = 8;
   localparam int FIRST_CREDIT  = 5;
   localparam int CREDIT_RETURN = 4;
+  localparam int CREDIT_LIMIT  = 15;
 
   typedef struct packed {
     logic [4:0]           agent;
@@ -74,6 +75,8 @@ module tb_mesh
   int unsigned     response_credits = 0;
   int unsigned     forward_given   = 0;
   int unsigned     response_given  = 0;
+  int unsigned     forward_lent    = 0;
+  int unsigned     response_lent   = 0;
   int unsigned     initial_forward = 0;
   int unsigned     initial_response = 0;
   int unsigned     requests_sent   = 0;
@@ -81,6 +84,7 @@ module tb_mesh
   int unsigned     comps           = 0;
   int unsigned     errs            = 0;
   int unsigned     forwards        = 0;
+  int unsigned     response_flits  = 0;
   logic [11:0]     next_txn[AGENTS];
   request_t        issue_queue[$];
   message_t        response_queue[$];
@@ -154,6 +158,17 @@ module tb_mesh
     message.forward = 1'b0;
     message.flit    = flit;
     response_queue.push_back(message);
+  endfunction
+
+  // Credits beyond those that match flits, on both output channels
+  function automatic void lend_credits(input int unsigned count);
+    forward_lent  = forward_lent + count;
+    response_lent = response_lent + count;
+  endfunction
+
+  // The block's output credit counter saturates, so the router's count does too
+  function automatic int unsigned credit_added(input int unsigned given);
+    return (given < CREDIT_LIMIT) ? given + 1 : CREDIT_LIMIT;
   endfunction
 
   function automatic int unsigned queued();
@@ -287,6 +302,8 @@ module tb_mesh
       response_credits    <= 0;
       forward_given       <= 0;
       response_given      <= 0;
+      forward_lent        <= 0;
+      response_lent       <= 0;
       initial_forward     <= 0;
       initial_response    <= 0;
       mesh_req_in_valid   <= 1'b0;
@@ -338,6 +355,7 @@ module tb_mesh
           response_given = response_given - 1;
         end
         response_credit_due.push_back(cycle + credit_delay + $urandom_range(credit_spread));
+        response_flits++;
         receive_response(mesh_rsp_out_flit);
       end
 
@@ -348,20 +366,28 @@ module tb_mesh
         if (initial_forward < OUTPUT_BUFFER) begin
           mesh_fwd_out_credit <= 1'b1;
           initial_forward     = initial_forward + 1;
-          forward_given       = forward_given + 1;
+          forward_given       = credit_added(forward_given);
         end else if (forward_credit_due.size() > 0 && forward_credit_due[0] <= cycle) begin
           void'(forward_credit_due.pop_front());
           mesh_fwd_out_credit <= 1'b1;
-          forward_given       = forward_given + 1;
+          forward_given       = credit_added(forward_given);
+        end else if (forward_lent > 0) begin
+          mesh_fwd_out_credit <= 1'b1;
+          forward_given       = credit_added(forward_given);
+          forward_lent        = forward_lent - 1;
         end
         if (initial_response < OUTPUT_BUFFER) begin
           mesh_rsp_out_credit <= 1'b1;
           initial_response    = initial_response + 1;
-          response_given      = response_given + 1;
+          response_given      = credit_added(response_given);
         end else if (response_credit_due.size() > 0 && response_credit_due[0] <= cycle) begin
           void'(response_credit_due.pop_front());
           mesh_rsp_out_credit <= 1'b1;
-          response_given      = response_given + 1;
+          response_given      = credit_added(response_given);
+        end else if (response_lent > 0) begin
+          mesh_rsp_out_credit <= 1'b1;
+          response_given      = credit_added(response_given);
+          response_lent       = response_lent - 1;
         end
       end
 
