@@ -5,6 +5,12 @@
 include = ["signoff/creuse_ha.limits.toml", "flow/creuse_ha/bumps.toml"]
 design  = "designs/creuse_ha.json"
 
+# Power window: the saturation workload's full-load phase by default, and
+# its idle phase with -D power_from=idle_start_ns -D power_to=idle_end_ns
+[vars]
+power_from = "full_start_ns"
+power_to   = "full_end_ns"
+
 [files]
 synth = "build/synth/creuse_ha/creuse_ha.v"
 def   = "build/creuse_ha/final.def"
@@ -128,3 +134,9 @@ scheme = "other"
 from   = ["rst_n", "reg_rst_n"]
 modes  = ["shift"]
 reason = "scan_en selects the reset pin past the synchronizer, so the tester holds reset while shifting"
+
+# Activity of the saturation workload, the peak for power and IR drop
+[power]
+workload = "test=workload"
+from_ns  = "$power_from"
+to_ns    = "$power_to"

@@ -5,6 +5,12 @@
 include = "signoff/ha_slice.limits.toml"
 design  = "designs/ha_slice.json"
 
+# Power window: the saturation workload's full-load phase by default, and
+# its idle phase with -D power_from=idle_start_ns -D power_to=idle_end_ns
+[vars]
+power_from = "full_start_ns"
+power_to   = "full_end_ns"
+
 [files]
 synth = "build/synth/ha_slice/ha_slice.v"
 def   = "build/ha_slice/final.def"
@@ -51,3 +57,16 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Activity of the saturation workload, the peak for power and IR drop
+[power]
+workload = "test=workload"
+from_ns  = "$power_from"
+to_ns    = "$power_to"
+
+# Slice-level bench, driving the slice ports as the top does
+[[extra_bench]]
+top      = "ha_slice_tb"
+files    = ["tb/slice_ref_model.sv", "tb/ha_slice_tb.sv"]
+plusargs = ["+test=outcomes", "+test=victims", "+test=refusals", "+test=pools", "+test=spacing",
+            "+test=random +seed=2", "+test=random +seed=4", "+test=reset", "+test=bist"]

@@ -24,7 +24,26 @@ class CheckError(Exception):
 # A report holds one report_power table in watts. Standard-cell power is
 # the total of the sequential, combinational and clock groups, so the
 # SRAMs and the slice views, which fall under Macro, are left out.
+# The sign-off's report.json of a power run: its group figures in mW
+def read_signoff_figures(path):
+    import json
+    try:
+        figures = json.load(open(path))["figures"]
+    except (OSError, ValueError, KeyError) as error:
+        raise CheckError(f"cannot read the figures of {path}: {error}")
+    names = [f"{group.lower()}_power_mw" for group in CELL_GROUPS]
+    missing = [name for name in names + ["power_mw"] if name not in figures]
+    if missing:
+        raise CheckError(f"{path}: no {', '.join(missing)}")
+    cells = sum(figures[name] for name in names)
+    if min(figures[name] for name in names) < 0 or cells > figures["power_mw"] * 1.001:
+        raise CheckError(f"{path}: the cell groups do not fit the total")
+    return cells * 1e-3
+
+
 def read_report(path):
+    if path.endswith(".json"):
+        return read_signoff_figures(path)
     try:
         text = open(path).read()
     except OSError as error:

@@ -12,7 +12,7 @@ CHECKS_OPENROAD ?= openroad -exit -no_init
         check-xprop check-xprop-negative \
         check-targets check-targets-negative \
         check-slvt check-slvt-negative \
-        check-power-ratio check-power-ratio-negative
+        check-power-ratio check-power-ratio-negative power-windows
 
 checks: check-xprop check-targets check-slvt check-power-ratio
 
@@ -129,8 +129,20 @@ check-slvt-negative:
 
 # report_power tables in watts over the bench's two windows; an entry
 # FILE@N counts a report N times, as for one slice standing for four.
-POWER_FULL_REPORTS ?= $(BUILD)/power/full_load.rpt
-POWER_IDLE_REPORTS ?= $(BUILD)/power/idle.rpt
+POWER_FULL_REPORTS ?= $(BUILD)/signoff/ha_slice.power_full/report.json@4 \
+                      $(BUILD)/signoff/creuse_ha.power_full/report.json
+POWER_IDLE_REPORTS ?= $(BUILD)/signoff/ha_slice.power_idle/report.json@4 \
+                      $(BUILD)/signoff/creuse_ha.power_idle/report.json
+
+# The sign-off's power check over each window of the workload, each
+# level in a run of its own
+power-windows:
+	for level in ha_slice creuse_ha; do \
+	  $(SIGNOFF) run signoff/$$level.toml --only power \
+	    --out $(BUILD)/signoff/$$level.power_full -j $(CORES) || exit 1; \
+	  $(SIGNOFF) run signoff/$$level.toml --only power -D power_from=idle_start_ns -D power_to=idle_end_ns \
+	    --out $(BUILD)/signoff/$$level.power_idle -j $(CORES) || exit 1; \
+	done
 
 check-power-ratio:
 	@$(CHECKS_PYTHON) $(CHECKS_DIR)/check_power_ratio.py $(addprefix --full ,$(POWER_FULL_REPORTS)) \
@@ -142,7 +154,10 @@ check-power-ratio-negative:
 	  --idle $(CHECK_CASES)/power_idle_ungated.rpt > $(CHECKS_BUILD)/power_bad.log
 	@! $(CHECKS_PYTHON) $(CHECKS_DIR)/check_power_ratio.py --full $(CHECK_CASES)/power_full.rpt \
 	  --idle $(CHECK_CASES)/power_truncated.rpt >> $(CHECKS_BUILD)/power_bad.log
+	@! $(CHECKS_PYTHON) $(CHECKS_DIR)/check_power_ratio.py --full $(CHECK_CASES)/power_no_figures.json \
+	  --idle $(CHECK_CASES)/power_no_figures.json >> $(CHECKS_BUILD)/power_bad.log
 	@cat $(CHECKS_BUILD)/power_bad.log
 	@grep -q "^FAIL check-power-ratio: idle .* is 28.7% of full load" $(CHECKS_BUILD)/power_bad.log
 	@grep -q "^FAIL check-power-ratio: .*power_truncated.rpt: no Total row" $(CHECKS_BUILD)/power_bad.log
-	@echo "PASS check-power-ratio-negative: the high idle and the cut report were refused"
+	@grep -q "^FAIL check-power-ratio: .*power_no_figures.json: no sequential_power_mw" $(CHECKS_BUILD)/power_bad.log
+	@echo "PASS check-power-ratio-negative: the high idle, the cut report and the missing figures were refused"
