@@ -337,10 +337,10 @@ Where requests meet on one line or one resource the outcome is as follows.
   one line: its Err may pass allowed requests of other lines.
 * Memory completions and forward responses may return in any order.
 * An agent must take a Comp and its data, and return CompAck, without
-  waiting for any of its own WriteBack or Evict to complete. A release
-  of a line that another request is evicting as a victim waits for that
-  request's CompAck, so an agent that held back the CompAck would
-  deadlock the line.
+  waiting for any of its own WriteBack or Evict to complete. A request
+  for a line that another request is evicting as a victim waits until
+  that request's grant, which needs its memory read, so an agent that
+  held back the read data would deadlock the line.
 
 7. Resets
 =========
