@@ -68,5 +68,6 @@ to_ns    = "$power_to"
 [[extra_bench]]
 top      = "ha_slice_tb"
 files    = ["tb/slice_ref_model.sv", "tb/ha_slice_tb.sv"]
-plusargs = ["+test=outcomes", "+test=victims", "+test=refusals", "+test=pools", "+test=spacing",
-            "+test=random +seed=2", "+test=random +seed=4", "+test=reset", "+test=bist"]
+plusargs = ["+test=outcomes", "+test=victims", "+test=refusals", "+test=pools", "+test=holders",
+            "+test=forwards", "+test=spacing", "+test=random +seed=2", "+test=random +seed=4", "+test=reset",
+            "+test=bist"]

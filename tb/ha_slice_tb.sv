@@ -868,6 +868,150 @@ module ha_slice_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Every tracker and response entry as a holder
+  // ------------------------------------------------------------------
+  task automatic release_acks(input int agent);
+    foreach (messages[i]) begin
+      if (!messages[i].snoop && messages[i].agent == agent) messages[i].hold = 0;
+    end
+  endtask
+
+  task automatic release_tracker(input int tracker);
+    foreach (completions[i]) begin
+      if (completions[i].tracker == tracker && completions[i].hold) begin
+        completions[i].hold = 0;
+        return;
+      end
+    end
+    fail($sformatf("tracker %0d holds no memory request", tracker));
+  endtask
+
+  task automatic test_holders();
+    bit [33:0] owned = line_at(250, 77);
+    int        tag   = 500;
+
+    for (int k = 0; k < 30; k++) fill_set(100 + k, tag);
+    make_unique(owned, 9);
+
+    // Step k: a CleanUnique forwards from tracker k and then holds its way
+    // in a response entry while a read of the set picks the next victim.
+    // The read stays in tracker k, and its victim line must be refused.
+    hold_ack_agent   = 1;
+    hold_completions = 1;
+    for (int k = 0; k < 30; k++) begin
+      int        set  = 100 + k;
+      int        held = (u_model.last_replaced + 1) % WAYS;
+      bit [33:0] previous [WAYS];
+      int        ticket;
+
+      issue(OP_CLEAN_UNIQUE, 1, u_model.dir_line[set][held]);
+      idle(30);
+      for (int w = 0; w < WAYS; w++) previous[w] = u_model.dir_line[set][w];
+      issue(OP_READ_SHARED, 8, line_at(set, tag + 100 + k));
+      idle(10);
+      for (int w = 0; w < WAYS; w++) begin
+        if (u_model.dir_line[set][w] != previous[w]) begin
+          if (w == held) fail($sformatf("way %0d of set %0d replaced while its CompAck is due", w, set));
+          ticket = send(OP_READ_SHARED, 9, previous[w]);
+          expect_verdict(ticket, VERDICT_LINE);
+        end
+      end
+      idle(20);
+      if (k % 15 == 14) release_acks(1);
+    end
+    release_acks(1);
+    hold_ack_agent = -1;
+
+    // Fill the last two trackers
+    issue(OP_READ_SHARED, 8, line_at(251, 1));
+    issue(OP_WRITE_BACK, 9, owned);
+    idle(30);
+
+    // Free the trackers in pairs and use both in back-to-back requests,
+    // the read first, so that the release gets the higher one
+    release_tracker(0);
+    for (int t = 1; t < 32; t++) begin
+      int ticket;
+      release_tracker(t);
+      idle(40);
+      ticket = send(OP_READ_SHARED, 10, line_at(200 + t, 2));
+      void'(send(OP_EVICT, 11, line_at(232 + t % 16, 3 + t)));
+      expect_verdict(ticket, VERDICT_ACCEPT);
+      expect_verdict(ticket + 1, VERDICT_ACCEPT);
+      idle(20);
+    end
+    release_holds();
+    drain();
+
+    // A release that misses waits in a middle tracker for the escape
+    // response entry while reads of its set choose victims
+    for (int round = 0; round < 2; round++) begin
+      int set     = 140 + round;
+      int fillers = 6 + 7 * round;
+      fill_set(set, tag);
+      tag += 8;
+      hold_acks = 1;
+      for (int i = 0; i < 15; i++) issue(OP_READ_SHARED, 12, line_at(160 + i, tag + i));
+      idle(40);
+      credit_hold[RSP] = 1;
+      for (int i = 0; i < 5; i++) issue(OP_EVICT, 13, line_at(180 + i, tag + i));
+      idle(40);
+      for (int i = 0; i < fillers; i++) issue(OP_READ_SHARED, 14, line_at(190 + i, tag + i));
+      idle(40);
+      issue(OP_EVICT, 15, line_at(set, tag + 20));
+      issue(OP_READ_SHARED, 14, line_at(200, tag));
+      idle(10);
+      for (int i = 0; i < WAYS; i++) begin
+        issue(OP_READ_SHARED, 16, line_at(set, tag + 30 + i));
+        idle(20);
+      end
+      issue(OP_READ_SHARED, 17, line_at(set, tag + 40), VERDICT_LINE);
+      idle(20);
+      release_holds();
+      drain();
+      tag += 40;
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Every forward entry for a clean owner
+  // ------------------------------------------------------------------
+  task automatic test_forwards();
+    bit [33:0] shared [$];
+    bit [33:0] owned [$];
+
+    dirty_mode = 0;
+    for (int i = 0; i < 15; i++) begin
+      shared.push_back(line_at(150 + i, 700));
+      make_shared(shared[i], '{1, 2});
+    end
+    for (int i = 0; i < 16; i++) begin
+      owned.push_back(line_at(170 + i, 710));
+      make_unique(owned[i], 3);
+    end
+    for (int w = 0; w < WAYS; w++) make_unique(line_at(190, 720 + w), 20 + w);
+
+    // Step j: entries below j wait for held SnpInv responses
+    for (int j = 0; j < 16; j++) begin
+      if (j == 15) begin
+        issue(OP_READ_SHARED, 9, line_at(190, 730));
+        idle(40);
+      end
+      issue(OP_READ_SHARED, 5, owned[j]);
+      idle(40);
+      if (j < 15) begin
+        hold_snoops = 1;
+        issue(OP_READ_UNIQUE, 4, shared[j]);
+        idle(20);
+        hold_snoops = 0;
+      end
+    end
+    release_holds();
+    drain();
+    dirty_mode = 2;
+  endtask
+
+  // ------------------------------------------------------------------
   // Random traffic, as the top would send it
   // ------------------------------------------------------------------
   bit [33:0] random_lines [$];
@@ -1102,6 +1246,8 @@ module ha_slice_tb;
       "victims":  test_victims();
       "refusals": test_refusals();
       "pools":    test_pools();
+      "holders":  test_holders();
+      "forwards": test_forwards();
       "spacing":  test_spacing();
       "random":   test_random();
       "reset":    test_reset();

@@ -211,6 +211,13 @@ module slice_ref_model import ha_pkg::*; (
       if (tracking(s, 1) && (tx[s].line == line || (tx[s].has_victim && tx[s].victim_line == line))) begin
         if (!v.blocker[5]) begin
           if ((tx[s].tracker < 0 || tx[s].tracker == int'(v.blocker[4:0])) && tx[s].moved_cycle >= cycle - horizon) return 1;
+          // A holder of unknown tracker may have left in a move not yet
+          // matched to it, which the later Comp will settle.
+          if (tx[s].tracker < 0 && tx[s].stage == 0) begin
+            foreach (moves[m]) begin
+              if (moves[m].tracker == int'(v.blocker[4:0]) && moves[m].cycle >= cycle - horizon) return 1;
+            end
+          end
         end else begin
           if (tx[s].stage == 1 && tx[s].entry == int'(v.blocker[3:0]) && !tx[s].live && tx[s].end_cycle >= cycle - horizon) return 1;
         end
