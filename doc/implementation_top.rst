@@ -19,21 +19,23 @@ the top runs in a band. M8 and M9 carry the supply only.
 --------
 
 The figures below come from the synthesis and the legal placement of
-the last run (run 11 in section 2.10). Slices and
-SRAMs are counted apart.
+the last run (run 12 in section 2.10), and from the routed layout.
+Slices and SRAMs are counted apart.
 
-==================================  ===========  ===========
-Figure                              Synthesis    Placement
-==================================  ===========  ===========
-Top cells (taps excluded)           37,344       43,245
-Flops                               12,519       12,519
-Clock gates                         611          611
-Standard-cell area                  n/a          8,092 um2
-==================================  ===========  ===========
+==================================  ===========  ===========  ===========
+Figure                              Synthesis    Placement    Routed
+==================================  ===========  ===========  ===========
+Top cells (taps and fill excluded)  37,344       43,357       48,587
+Flops                               12,519       12,519       12,519
+Clock gates                         611          611          611
+Standard-cell area                  n/a          8,110 um2    8,466 um2
+==================================  ===========  ===========  ===========
 
 The limit for the top's netlist is 45,000 logic cells, 1.5 times the
 planned 30,000, so 7,656 cells (17%) remain. The registers added for
 timing (section 2.8) account for about 1,400 flops of the 12,519.
+The routed count adds the clock tree (903 buffers), about 4,800 hold
+buffers and delay cells, and one tie cell for each constant output.
 
 2.2 Outline
 -----------
@@ -175,6 +177,12 @@ there, and the single wire from the synchronizer has the whole cycle.
 The port buffers go onto their pins, because they join no region and
 global placement left some of them 120 um away in the free strips.
 
+Global placement keeps a strip of 12 rows (3.24 um) free above the
+north pins of every slice, 1 um wider than the pins on each side. Each
+slice takes about 200 wires through that edge, and with cells up to it
+global routing ran over the capacity of the first rows. The strips are
+soft, so repair and hold buffers can still be placed in them.
+
 Only the SRAMs stay in the column. The logic that works with them sits
 in the north band, where the spill data goes, and registers beside the
 SRAMs take the crossing to the far slices (section 2.8). The register
@@ -248,12 +256,17 @@ typical view only. The exceptions, each with its reason, are these:
 * ``bist_start``, and ``rst_n`` and ``reg_rst_n`` in func and bist, enter
   synchronizers. They are bounded to one core period with no hold check.
   In shift the resets reach the flops through the bypass mux and are
-  timed as inputs.
+  timed as inputs, each on the clock of its own domain (``rst_n`` on
+  ``clk``, ``reg_rst_n`` on ``reg_clk``). ``reg_rst_n`` also reaches
+  core flops there, and its paths get the whole shift period in place of
+  the crossing's bound of one core period, since the tester holds it.
 * Outside shift the scan ports get eight core periods, one shift
   period, since the chains carry nothing to the tester there.
 * In the flow, ``scan_en`` and ``test_mode`` are bounded to eight core
   periods, and the resets too, since only shift uses their paths to the
-  flops.
+  flops. The resets keep their hold and removal checks there, against an
+  input delay of 0, so that repair pads the synchronizers' reset pins as
+  shift needs.
 
 2.7 Scan
 --------
@@ -333,26 +346,20 @@ balanced to theirs. The results are listed below.
 ==================================  ======================
 Figure                              Value
 ==================================  ======================
-Worst setup slack                   +19.3 ps
-Total negative slack                0 ps
-Worst hold slack                    +11.3 ps
-Top cells                           43,245
-Standard-cell area                  8,092 um2
-Worst IR drop, top cells only       1.59% VDD, 1.55% VSS
+Worst setup slack                   -10.7 ps
+Total negative slack                -10.7 ps
+Worst hold slack                    +11.0 ps
+Top cells                           43,357
+Standard-cell area                  8,110 um2
+Worst IR drop, top cells only       1.53% VDD, 1.60% VSS
 ==================================  ======================
 
-Only two groups of paths lie within 60 ps of the period. They are the
-SRAM read data into the read registers (+19.3 ps) and the staged write
-data into the SRAM (+35.4 ps), since those registers sit at the edge of
-the north band, up to 86 um from the lower SRAM's pins.
-
-A global route of the placed top, for congestion only, overflows by
-254 tracks (0.0% of the die above capacity). All but 7 of them lie in
-the west column, where the SRAMs' wiring climbs to the north band on M3,
-M5 and M7.
-
-The clock tree, routing and the later stages have not been run on the
-top, and hold repair waits for the tree.
+Only the SRAM crossings lie within 60 ps of the period. The one path
+that misses runs from the lower SRAM's read data into its read register
+(-10.7 ps). Its register sits at the edge of the north band, up to
+86 um from the SRAM's pins, and the SRAM's clock is ideal here. On the
+tree the SRAM is clocked after its registers, and the path meets
+(section 2.11).
 
 2.10 Closure runs
 -----------------
@@ -383,6 +390,8 @@ Run  Change                                                 Synth   Placed  WNS 
 10   spill reads staged, per-slice boundary resets, tree    37,448  43,794  +5.8      0         13.1
      compare
 11   verdict class looked up a cycle ahead                  37,344  43,245  +19.3     0         11.3
+12   rows kept free above the slices' north pins, less      37,344  43,357  -10.7     -0.01     11.0
+     global routing reserve on M6 and M7
 ===  =====================================================  ======  ======  ========  ========  =====
 
 Run 2 failed because the boxes put the whole distance from each slice
@@ -396,4 +405,150 @@ paths in the steering and the spill store from one run to the next, each
 from one register or SRAM to logic 250 um away, and each was cut by a
 register until run 10 met the period. Run 11 took the start of the
 parking paths off a table lookup and left only the SRAM crossings
-within 60 ps.
+within 60 ps. Run 12 changed placement for routing alone (section
+2.12). Its one miss is the SRAM read path above, which the tree
+mends.
+
+2.11 Clock tree
+---------------
+
+Both clocks are built from their ports with LVT buffers from
+``BUFx4_ASAP7_75t_L`` to ``BUFx24_ASAP7_75t_L``, a skew target of
+25 ps and the half-width rule on the trunks. The slices stay on the
+``clk`` tree as sinks whose insertion comes from their views, so the
+builder feeds their clock pins early by that insertion. The spill SRAMs'
+clock pins are taken off before the tree and hung on the register tree
+after it, each through a buffer of its own. The port delays are read
+again once the tree exists, so that they count from the mean arrival at
+the top's registers.
+
+The tree is summarized below.
+
+==========================  ==================  ================
+Figure                      ``clk``             ``reg_clk``
+==========================  ==================  ================
+Sinks                       12,438              85
+Buffers                     894                 7
+Levels                      10                  3
+Largest slew at a register  42 ps               19 ps
+Wire                        31.5 mm             0.26 mm
+==========================  ==================  ================
+
+The slices' registers see the pin's arrival plus the insertion that
+their views give (216 to 254 ps at SS and 133 to 158 ps at FF, for the
+slew at the pin). The routed arrivals are listed below, in ps.
+
+==========================  ===================  ===================
+Registers                   SS                   FF
+==========================  ===================  ===================
+Top, least to most          356 to 395           212 to 240
+Top, mean                   367                  222
+Slice clock pins            110 to 113           66 to 69
+Slice registers             333 to 372           202 to 229
+==========================  ===================  ===================
+
+Every register of a slice is thus clocked within 35 ps of the top's
+mean, at both corners.
+
+The column has no rows, so each SRAM's clock buffer is placed in the
+nearest row and drives a long wire to its pin. The upper SRAM is then
+clocked 47 ps after the registers' mean at SS and the lower one 133 ps
+after it. Timing is met, because the read data has time to spare, and
+hold at the SRAM inputs is padded by repair.
+
+Hold repair may use the delay cells ``HB1xp67`` to ``HB4xp67``, which
+the platform bars as weak. Without them hold repair added 5,148 buffers
+after the tree, with them 3,840, most of them on the scan chains. Every
+constant output port has a tie cell of its own beside its pin (166
+were added), because synthesis ties them all to one net.
+
+2.12 Routing
+------------
+
+Signals are routed on M2 to M7 and clocks on M4 to M7. Global routing
+keeps 25% of M2 to M5 for pin access and 10% of M6 and M7, which only
+the grid and the vias from below use.
+
+The congestion of the run 11 placement was read at the flow's global
+route, after the tree and repair. The first route left 29 gcell edges
+over their capacity, and repair raised that to 88. All but two were
+horizontal edges in the north band, in two groups. One lies where the
+SRAMs' wiring turns east out of the column, the other along the first
+rows over the north pins of slices 0 and 1. Later runs placed the first
+group on the columns of the M5 straps at 23.9 um and 45.5 um, whose
+vias to the rails cut the M4 tracks. The west column's vertical demand,
+which a trial route had shown, stayed within capacity.
+
+The changes tried are listed below, with the edges over capacity after
+repair.
+
+=====================================================  ==========
+Change                                                 Edges over
+=====================================================  ==========
+Run 11 placement, stock reserve                        88
+Rows kept free over the slices' north pins             55
+Those rows, and rows kept free over the column's top   63
+Free rows over the pins, 10% reserve on M6 and M7      24
+The same at a placement density of 0.55                45
+=====================================================  ==========
+
+The third row is the layout. Its 24 edges each carry one track over the
+reserve and none over the tracks, and detailed routing cleared every
+violation in five passes (4,433, 990, 359, 70, 43, then 0). No antenna
+violation was found after global or detailed routing. Note that the
+layout therefore does not meet the rule of no overflow at global route.
+
+2.13 Results by stage
+---------------------
+
+Each stage was timed at SS and FF with the slices' views of that
+corner and the constraints as sign-off reads them. Placement and the
+tree are timed on estimates, global routing on its routes, and the
+routed stages on extraction. Slack is in ps.
+
+=================  =========  =========  =========  =========
+Figure             Tree       Global     Detailed   Final
+=================  =========  =========  =========  =========
+Setup WNS, SS      +21.2      +51.9      +60.3      +59.7
+Setup WNS, FF      +296.5     +310.4     +315.3     +315.1
+Setup TNS          0          0          0          0
+Hold WNS, SS       +34.1      +45.8      +42.1      +42.2
+Hold WNS, FF       +18.7      +18.2      +14.9      +14.9
+Hold TNS           0          0          0          0
+Top mean, SS       366        369        367        367
+Slice registers    332 to     333 to     333 to     333 to
+at SS              371        374        372        372
+Edges over         n/a        24         n/a        n/a
+DRC violations     n/a        n/a        0          0
+Antenna faults     n/a        0          0          0
+Top cells          46,611     48,587     48,587     48,587
+Row utilization    38.9%      39.8%      39.8%      39.8%
+=================  =========  =========  =========  =========
+
+Row utilization counts the standard cells over the rows, which stop
+short of every macro, with taps and fill left out. The final stage adds
+fill cells and the merge of the slices' GDS.
+
+2.14 Sign-off timing
+--------------------
+
+The routed top passes sign-off's timing and electrical checks in every
+mode (func, shift and bist) at SS, TT and FF, with the slices and the
+spill SRAMs timed by their views. The worst figures are listed below.
+
+==========================  ========  =====================================
+Item                        Slack     Path
+==========================  ========  =====================================
+Setup, func at SS           +78.8 ps  release queue read pointer to parking
+                                      blockers, slice 1
+Output setup, func at SS    +200 ps   memory port register to ``mc_req_data``
+Hold, func at FF            +7.3 ps   BIST write data to the lower SRAM's
+                                      ``wd_in``
+Output hold, func at FF     +61.9 ps  egress response line to
+                                      ``mesh_rsp_out_flit``
+Setup, shift at SS          +253 ps   register port word to the region
+                                      registers
+==========================  ========  =====================================
+
+The hold figure at the SRAM is an estimate, because the SRAM has a
+typical view only, and it carries the 10% derate of section 2.6.

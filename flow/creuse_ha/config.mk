@@ -57,3 +57,45 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)post_detail_place.tcl
 
 export NUM_CORES = 4
+
+# ---------------------------------------------------------------------
+# Corners
+# ---------------------------------------------------------------------
+
+# Repair sees setup and hold at SS and hold at FF. The slices have a
+# view at each corner. The spill SRAM has a typical view only, which
+# serves both.
+SPILL_LIB := $(FLOW_HOME)/platforms/$(PLATFORM)/lib/NLDM/fakeram_256x128.lib
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SPILL_LIB) $(SLICE_VIEWS)/ha_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SPILL_LIB) $(SLICE_VIEWS)/ha_slice_fast.lib
+
+# ---------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)pre_cts.tcl
+
+CLOCK_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+                 BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CTS_ARGS               = -max_skew 25 -apply_ndr half -buf_list {$(CLOCK_BUFFERS)}
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(TOP_FLOW_DIR)post_cts.tcl
+export HOLD_SLACK_MARGIN      = 20
+export SETUP_SLACK_MARGIN     = 0
+
+# ---------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------
+export FASTROUTE_TCL         = $(TOP_FLOW_DIR)fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW_DIR)pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)post_global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)post_detail_route.tcl
+export POST_FILLCELL_TCL     = $(TOP_FLOW_DIR)post_fillcell.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export SKIP_REPORT_METRICS   = 1
+
+# ---------------------------------------------------------------------
+# Final report and GDS
+# ---------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)pre_final_report.tcl
+export ADDITIONAL_GDS       = $(PROJECT_DIR)/build/ha_slice/final.gds

@@ -347,3 +347,45 @@ dict for {name group} $groups {
   utl::info FLW 123 "$name region: [llength [$group getInsts]] cells"
 }
 utl::info FLW 124 "gates joined by connection: $added, glue sent north: $left"
+
+# ---------------------------------------------------------------------
+# Strips over the slices' north pins
+# ---------------------------------------------------------------------
+
+# Each slice takes about 200 wires through its north edge. With cells
+# placed up to the edge, global routing overflowed by one or two tracks
+# along the first rows over the pins, so global placement keeps a strip
+# of rows there free. Buffers may still be legalized into it.
+set strip_height [expr {12 * $outline::row_height}]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] ne "ha_slice"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set low ""
+  set high ""
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[$shape yMax] < [$master getHeight]} {
+          continue
+        }
+        set low [expr {$low eq "" ? [$shape xMin] : min($low, [$shape xMin])}]
+        set high [expr {$high eq "" ? [$shape xMax] : max($high, [$shape xMax])}]
+      }
+    }
+  }
+  if {$low eq ""} {
+    continue
+  }
+  set margin [ord::microns_to_dbu 1.0]
+  set blockage [odb::dbBlockage_create $block [expr {[$box xMin] + $low - $margin}] [$box yMax] \
+    [expr {[$box xMin] + $high + $margin}] [expr {[$box yMax] + [ord::microns_to_dbu $strip_height]}]]
+  $blockage setSoft
+  utl::info FLW 125 [format "%s pin strip %.1f to %.1f um" [$inst getName] \
+    [ord::dbu_to_microns [expr {[$box xMin] + $low}]] [ord::dbu_to_microns [expr {[$box xMin] + $high}]]]
+}
