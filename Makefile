@@ -30,6 +30,10 @@ help:
 	@echo "make early                            early sign-off of every level"
 	@echo "make bench                            sign-off's design and bench checks of the top"
 	@echo "make ci                               the continuous-integration sequence"
+	@echo "make gds                              both levels from synthesis to GDS"
+	@echo "make views                            hand-off views of both levels"
+	@echo "make signoff                          clean rebuild, sign-off and own checks"
+	@echo "make model                            the protocol models (outside CI)"
 
 # ---------------------------------------------------------------------
 # Sources
@@ -196,3 +200,62 @@ ci: sram-views
 	$(MAKE) early
 	$(MAKE) check-xprop check-xprop-negative
 	$(MAKE) check-targets-ci check-targets-negative
+
+# ---------------------------------------------------------------------
+# Both levels to GDS, hand-off views and the full sign-off
+# ---------------------------------------------------------------------
+.PHONY: top gds views signoff signoff-levels own-checks
+
+top:
+	$(MAKE) synth LEVEL=creuse_ha
+	$(MAKE) place-top
+	$(MAKE) cts-top
+	$(MAKE) grt-top
+	$(MAKE) route-top
+	$(MAKE) finish-top
+
+gds: slice top
+
+# GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level. The
+# top's timing views take the slice view of the same corner, each corner
+# in a session of its own.
+HANDOFF := $(BUILD)/handoff
+
+views: sram-views
+	mkdir -p $(HANDOFF)/ha_slice $(HANDOFF)/creuse_ha
+	cp $(SLICE_WORK)/final.gds $(HANDOFF)/ha_slice/ha_slice.gds
+	cp $(SLICE_VIEWS)/ha_slice.lef $(SLICE_VIEWS)/ha_slice_*.lib $(HANDOFF)/ha_slice/
+	cp $(SLICE_RESULTS)/6_final.v $(HANDOFF)/ha_slice/ha_slice.v
+	cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/ha_slice/ha_slice.spef
+	cp $(ha_slice_SDC) $(HANDOFF)/ha_slice/ha_slice.sdc
+	for corner in SS:slow TT:typ FF:fast; do \
+	  SLICE_VIEW_CORNER=$${corner%%:*} VIEW_DIR=$(HANDOFF)/creuse_ha VIEW_DESIGN=creuse_ha \
+	  STAGE_SDC=$(creuse_ha_SDC) STAGE_DB=$(TOP_RESULTS)/6_final.odb \
+	  STAGE_MACRO_LIBS='$(BUILD)/views/fakeram_256x128.lib $(SLICE_VIEWS)/ha_slice_'$${corner##*:}'.lib' \
+	    $(call run_router,flow/common/write_views.tcl,$(HANDOFF)/creuse_ha/$${corner%%:*}.log) > /dev/null || exit 1; \
+	done
+	cp $(TOP_WORK)/final.gds $(HANDOFF)/creuse_ha/creuse_ha.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/creuse_ha/creuse_ha.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/creuse_ha/creuse_ha.spef
+	cp $(creuse_ha_SDC) $(HANDOFF)/creuse_ha/creuse_ha.sdc
+	ls -l $(HANDOFF)/*
+
+# Every level from a clean build to GDS, the sign-off of each level
+# (slice first, since the top's levels check reads its verdict), and
+# the project's own checks on the final netlists.
+signoff-levels: sram-views
+	$(SIGNOFF) run signoff/ha_slice.toml --out $(BUILD)/signoff/ha_slice -j $(CORES)
+	$(SIGNOFF) run signoff/creuse_ha.toml --out $(BUILD)/signoff/creuse_ha -j $(CORES)
+
+own-checks:
+	$(MAKE) check-xprop check-targets check-slvt \
+	  SLVT_SLICE_NETLIST=$(SLICE_RESULTS)/6_final.v SLVT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v
+	$(MAKE) power-windows check-power-ratio
+	$(MAKE) netchecks NETCHECKS_STAGE=final
+
+signoff:
+	rm -rf $(BUILD)/synth $(SLICE_WORK) $(TOP_WORK)
+	$(MAKE) gds
+	$(MAKE) views
+	$(MAKE) signoff-levels
+	$(MAKE) own-checks

@@ -21,4 +21,11 @@ S2      ha_slice    placement    +83.4      0           -2.8                    
 T1      creuse_ha   placement    -3,274.9   -167,314    +13.4                        11,922     ``t1_top_place``
 T2      creuse_ha   placement    -493       -208,000    +12                          11,841     ``t1_top_place``
 C1      both        synthesis    see record                                                     ``c1_clock_gating``
+S3      ha_slice    GDS          +10.6      0           +18.6 FF  0         0      4,555        ``s3_slice_route``
+S4      ha_slice    sign-off     +28.6      0           +18.3 FF  0         0      4,555        ``s4_slice_signoff``
+T4      creuse_ha   placement    +19.3      0           +11.3                        8,158        see implementation 2.10
+T5      creuse_ha   GDS          +59.7      0           +14.9 FF  24 edges  0      n/a          ``t3_top_route``
+T6      creuse_ha   sign-off     +78.8      0           +7.3 FF   24 edges  0      n/a          ``t3_top_route``
+V1      both        mutants      see record                                                     ``v1_mutants``
+P1      ha_slice    power        see record                                                     ``p1_power_windows``
 ======  ==========  ===========  =========  ==========  ========  ========  =====  ===========  ===========================
