@@ -140,3 +140,14 @@ reason = "scan_en selects the reset pin past the synchronizer, so the tester hol
 workload = "test=workload"
 from_ns  = "$power_from"
 to_ns    = "$power_to"
+
+# Reserved and unused fields of the ports
+[[allow]]
+what   = "constant_output"
+names  = ["mesh_fwd_out_flit", "mesh_rsp_out_flit", "mc_req_data"]
+reason = "reserved bits and fields that the interface drives at zero: flit bits 127:84, home_tag bits 11:6, address bits 5:0, forward world and txn_id, memory tag bits 11:7 and request bits 95:69"
+
+[[allow]]
+what   = "unread_input"
+names  = ["mesh_req_in_flit", "mesh_rsp_in_flit", "mc_cpl_data", "reg_addr"]
+reason = "fields that the interface ignores on input: reserved flit bits, the target, state and address bits 5:0 of requests, all but opcode, dirty flag and home_tag of responses, completion bits 31:7, and register address bits 1:0"
