@@ -193,13 +193,20 @@ $(BUILD)/views/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib flow/common/strip_sram_powe
 # The sign-off's own checks of the RTL and bench, the slice through
 # placement with its equivalence, early sign-off of both levels, and the
 # project's checks that need no routed layout.
+# The bench's checks run beside the layout steps, to keep CI near 20
+# minutes; either side failing fails the whole.
+CI_SIGNOFF_LOG = $(BUILD)/signoff/creuse_ha.ci.log
+
 ci: sram-views
-	$(SIGNOFF) run signoff/creuse_ha.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/creuse_ha.ci -j $(CORES)
-	$(MAKE) ci-flow
-	$(MAKE) equiv-ci
-	$(MAKE) early
-	$(MAKE) check-xprop check-xprop-negative
-	$(MAKE) check-targets-ci check-targets-negative
+	mkdir -p $(BUILD)/signoff
+	$(SIGNOFF) run signoff/creuse_ha.toml --only lock,design,bench,mutants,coverage \
+	  --out $(BUILD)/signoff/creuse_ha.ci -j $(CORES) > $(CI_SIGNOFF_LOG) 2>&1 & bench=$$!; \
+	status=0; \
+	$(MAKE) ci-flow && $(MAKE) equiv-ci && $(MAKE) early && \
+	$(MAKE) check-xprop check-xprop-negative check-targets-ci check-targets-negative || status=1; \
+	wait $$bench || status=1; \
+	cat $(CI_SIGNOFF_LOG); \
+	exit $$status
 
 # ---------------------------------------------------------------------
 # Both levels to GDS, hand-off views and the full sign-off
