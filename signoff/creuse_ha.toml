@@ -126,17 +126,8 @@ reason = "outside pin, through a two-flop cdc_sync"
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "reg_rst_n"]
-modes  = ["func"]
+modes  = ["func", "bist"]
 reason = "asserted asynchronously, released through rst_sync in each domain"
-
-# BIST holds scan_en low as func does, so the resets pass the same
-# rst_sync chains that the func entry verifies. The search in this test
-# mode follows the shift bypass that stands after each chain's last stage.
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "reg_rst_n"]
-modes  = ["bist"]
-reason = "the rst_sync chains of func, with the shift bypass held off by scan_en low"
 
 [[crossing]]
 scheme = "other"
