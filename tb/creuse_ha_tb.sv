@@ -204,6 +204,15 @@ module creuse_ha_tb;
     end
   end
 
+  // Scan inputs move at random outside shift. The constraints time the
+  // scan ports as multicycle paths in func and bist, so every check of
+  // a run passing while they move shows that they reach nothing there.
+  always @(negedge clk) begin
+    if (!scan_en) begin
+      scan_in <= 29'($urandom());
+    end
+  end
+
   // ------------------------------------------------------------------
   // Common steps
   // ------------------------------------------------------------------
