@@ -25,7 +25,9 @@ S3      ha_slice    GDS          +10.6      0           +18.6 FF  0         0   
 S4      ha_slice    sign-off     +28.6      0           +18.3 FF  0         0      4,555        ``s4_slice_signoff``
 T4      creuse_ha   placement    +19.3      0           +11.3                        8,158        see implementation 2.10
 T5      creuse_ha   GDS          +59.7      0           +14.9 FF  24 edges  0      n/a          ``t3_top_route``
-T6      creuse_ha   sign-off     +78.8      0           +7.3 FF   24 edges  0      n/a          ``t3_top_route``
+T6      creuse_ha   sign-off     +78.8      0           +7.3 FF   24 edges         n/a          ``t6_top_signoff``
 V1      both        mutants      see record                                                     ``v1_mutants``
 P1      ha_slice    power        see record                                                     ``p1_power_windows``
+P2      both        power        see record                                                     ``p2_block_power``
+F1      both        own checks   +24 flat   0           +7 FF                                       ``f1_final_own_checks``
 ======  ==========  ===========  =========  ==========  ========  ========  =====  ===========  ===========================
