@@ -12,9 +12,10 @@ hardened slice `ha_slice` and 18 SRAMs in all.
 
 ![creuse_ha, routed: four slices in a row, north and south bands, spill SRAMs in the west column](runs/creuse_ha_final.png)
 
-**Status: not signed off.** The slice passes every sign-off check that
-applies to it; the top's open items are listed below and in
-`signoff/pending`. The figures come from the layouts built at commit
+**Status: not signed off.** The slice's last whole sign-off run passed
+every check but coverage, where a run of the slice-level bench failed
+under the coverage build, and the record of its figures. The open items
+are listed below and in `signoff/pending`. The figures come from the layouts built at commit
 `aa6f435` and from the runs named in each row (`runs/table.rst`). Later
 commits changed the benches, the sign-off configuration, the checks and
 one comment in the top's constraints, but not the RTL or the layout
@@ -68,7 +69,10 @@ Open, each with its figure in `signoff/pending`:
 - the top's mutants, 25 of 30 against 26, whose five survivors change
   nothing at the ports (run V1);
 - 24 gcell edges over capacity at the top's global route, which
-  detailed routing clears (run T5).
+  detailed routing clears (run T5);
+- one run of the slice-level bench that fails under the coverage
+  build's seed, with the fault not yet placed in the model or the
+  slice.
 
 The fixes for the first two are RTL changes (a root clock gate for the
 top's bands, and a reset synchronizer without the bypass) and need the
