@@ -12,7 +12,7 @@ ha_slice,excepted_endpoints,0
 ha_slice,exceptions,6
 ha_slice,hold_slack_ns,0.018268
 ha_slice,period_ns,1.1765
-ha_slice,power_mw,18.5975
+ha_slice,power_mw,10.8331
 ha_slice,setup_slack_ns,0.028604
 ha_slice,synth_cells,21514
 ha_slice,timed_endpoints,41244

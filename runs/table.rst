@@ -29,5 +29,6 @@ T6      creuse_ha   sign-off     +78.8      0           +7.3 FF   24 edges      
 V1      both        mutants      see record                                                     ``v1_mutants``
 P1      ha_slice    power        see record                                                     ``p1_power_windows``
 P2      both        power        see record                                                     ``p2_block_power``
+C2      both        CI           see record                                                     ``c2_ci_clean_clone``
 F1      both        own checks   +24 flat   0           +7 FF                                       ``f1_final_own_checks``
 ======  ==========  ===========  =========  ==========  ========  ========  =====  ===========  ===========================
