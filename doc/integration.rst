@@ -30,14 +30,16 @@ is tall. Its figures are taken from the layout and are listed below.
 =============================  ==========================================
 Figure                         Value
 =============================  ==========================================
-Width                          see the implementation document
-Height                         see the implementation document
-Area                           see the implementation document
-Utilization at start           53%
+Width                          303.912 um
+Height                         253.260 um
+Area                           76,969 um2
+Utilization at start           53% (51.6% placed)
 Signal layers                  M1 to M7
 Power layers                   M8 and M9, power only
-Pin layers and positions       see the implementation document
-Slice partition outline        see the implementation document
+Pin layers and positions       mesh M5, north; memory, south; register
+                               and test M4, west (implementation
+                               document, section 2.3)
+Slice partition outline        61.560 um by 180.090 um
 =============================  ==========================================
 
 All signal layers are used inside the outline, so chip signals must be
@@ -255,19 +257,20 @@ The partition views of ``ha_slice`` are built by the same targets, because
 flat timing of the block reads them. The power grid scripts of both levels
 are handed over with the GDS.
 
-10. Figures to be measured
-==========================
+10. Measured figures
+====================
 
-The figures below will be recorded from the final layout and the
-workload's activity. None has been measured yet.
+The figures below were taken from the routed levels and the
+saturation workload's activity, at TT for power and at peak for IR.
 
 =====================================  ===============  =================
 Figure                                 Limit            Value
 =====================================  ===============  =================
-SLVT share of cells                    28% at most      to be measured
-Full-load power                        none             to be measured
-Idle standard-cell power               15% of full      to be measured
+SLVT share of cells                    28% at most      2.7% (synthesis)
+Full-load power                        none             60.8 mW, of which
+                                                        21.8 mW cells
+Idle standard-cell power               15% of full      40.6%, missed
                                        load at most
-Peak static IR drop, VDD and VSS       3% at 1.25 x     to be measured
-                                       peak
+Peak static IR drop, VDD and VSS       2.4% at peak     top 0.35%, slice
+                                                        0.37%
 =====================================  ===============  =================

@@ -23,6 +23,7 @@ T2      creuse_ha   placement    -493       -208,000    +12                     
 C1      both        synthesis    see record                                                     ``c1_clock_gating``
 S3      ha_slice    GDS          +10.6      0           +18.6 FF  0         0      4,555        ``s3_slice_route``
 S4      ha_slice    sign-off     +28.6      0           +18.3 FF  0         0      4,555        ``s4_slice_signoff``
+S5      ha_slice    sign-off     +28.6      0           +18.3 FF  0         0      4,555        ``s5_slice_signoff``
 T4      creuse_ha   placement    +19.3      0           +11.3                        8,158        see implementation 2.10
 T5      creuse_ha   GDS          +59.7      0           +14.9 FF  24 edges  0      n/a          ``t3_top_route``
 T6      creuse_ha   sign-off     +78.8      0           +7.3 FF   24 edges         n/a          ``t6_top_signoff``

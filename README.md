@@ -36,15 +36,15 @@ The customer's targets are compared below with the measured figures.
 | SRAMs | 18 | 18 | S3, T5 |
 | SLVT share | at most 28% | 1.6% slice, 2.7% block at synthesis | S3, `check-slvt` |
 | Idle cell power | at most 15% of full load | slice 7.5%, block 40.6% (missed) | P1, P2 |
-| Static IR drop at peak | top 1.7%, slice 0.7% | top 0.35%, slice 0.32% | S4, T6 |
+| Static IR drop at peak | top 1.7%, slice 0.7% | top 0.35%, slice 0.37% | S5, T6 |
 | Outline | 1.2:1, channels at most 12 um | 303.91 x 253.26 um (1.200:1), 11.02 um | T5 |
 | Starting utilization | 53% | 51.6% over the core | `check-targets` |
 | Layers | slice M1 to M6, top M1 to M7, M8 and M9 power | as required | S3, T5 |
 | Global-route overflow | none | slice 0, top 24 edges (detailed routing clean) | T5 |
-| DRC, LVS | clean | slice and top clean | S4, T6 |
+| DRC, LVS | clean | slice and top clean | S5, T6 |
 | Scan | chains of at most 1,600 flops, flushed | 29 chains, longest 1,554, all flushed on the final netlists | F1 |
 | BIST | passes on the final netlists | slice 2,566 and top 2,569 cycles, no fail | F1 |
-| Mutants | 26 of 30, 14 of 20 | slice 26 and 19, top 25 and 19 | V1 |
+| Mutants | 26 of 30, 14 of 20 | slice 26 and 19, top 25 and 19 | S5, V1 |
 | Coverage | 90% of lines and branches | 99.75% and 99.0% | bench |
 
 ## What is closed and what is open
