@@ -267,7 +267,7 @@ saturation workload's activity, at TT for power and at peak for IR.
 Figure                                 Limit            Value
 =====================================  ===============  =================
 SLVT share of cells                    28% at most      2.7% (synthesis)
-Full-load power                        none             60.8 mW, of which
+Full-load power                        none             61.0 mW, of which
                                                         21.8 mW cells
 Idle standard-cell power               15% of full      40.6%, missed
                                        load at most

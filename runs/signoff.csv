@@ -1,4 +1,13 @@
 name,figure,value
+creuse_ha,excepted_endpoints,5956
+creuse_ha,exceptions,19
+creuse_ha,hold_slack_ns,0.007301
+creuse_ha,max_delays_ns,11.1765
+creuse_ha,multicycles,15
+creuse_ha,period_ns,1.1765
+creuse_ha,power_mw,60.9692
+creuse_ha,setup_slack_ns,0.078793
+creuse_ha,timed_endpoints,79466
 ha_slice,bench_full_end_ns,11981.7
 ha_slice,bench_full_start_ns,2574.9
 ha_slice,bench_idle_end_ns,13382.3
