@@ -150,53 +150,17 @@ if {$top_mode eq "flow"} {
 # Resets and asynchronous inputs
 # ---------------------------------------------------------------------
 
-# In shift the tester holds the resets and they reach the flops through
-# the bypass mux, so they are timed as ordinary inputs there, each on
-# the clock of its own domain. Timed on clk, reg_rst_n fell under the
-# one-period bound of the register port crossing.
+# Reset assertion and the BIST start pin enter synchronizers in every
+# mode. Each is bounded to one core period so the release skew across the
+# two stages stays below a cycle, and hold has no meaning on them.
 set reset_inputs [get_ports {rst_n reg_rst_n}]
-set core_reset [get_ports rst_n]
-set register_reset [get_ports reg_rst_n]
-if {$top_mode eq "shift"} {
-  set_input_delay {*}$core_outside -max [expr {0.4 * $clock_period}] $core_reset
-  set_input_delay {*}$core_outside -min 0 $core_reset
-  set_input_delay {*}$register_outside -max [expr {0.4 * $register_period}] $register_reset
-  set_input_delay {*}$register_outside -min 0 $register_reset
+set_max_delay $clock_period -ignore_clock_latency -from $reset_inputs
+set_false_path -hold -from $reset_inputs
 
-  # reg_rst_n also reaches core flops through the bypass mux, where the
-  # crossing bound of one core period would apply. The tester holds it
-  # for the whole shift period, so its paths get that period instead.
-  set_max_delay $register_period -from $register_reset
-}
-
-# The flow has no shift mode, so it holds the resets to shift's early
-# edge. Removal at the synchronizers' first stages then gets repaired
-# with the rest of hold, where it missed by 15 ps in shift.
-if {$top_mode eq "flow"} {
-  set_input_delay {*}$core_outside -max 0 $core_reset
-  set_input_delay {*}$core_outside -min 0 $core_reset
-  set_input_delay {*}$register_outside -max 0 $register_reset
-  set_input_delay {*}$register_outside -min 0 $register_reset
-}
-
-# Reset assertion and the BIST start pin enter synchronizers. Each is
-# bounded to one core period so the release skew across the two stages
-# stays below a cycle, and hold has no meaning on them.
 set bist_start_input [get_ports {bist_start}]
 set_input_delay -clock clk 0 $bist_start_input
 set_max_delay 1176.5 -ignore_clock_latency -from $bist_start_input
 set_false_path -hold -from $bist_start_input
-
-# In the layout flow scan_en is free, so the resets also reach every
-# flop through the bypass mux that only shift uses. Their bound is then
-# one shift period, eight core periods, and hold stays checked.
-if {$top_mode eq "func" || $top_mode eq "bist"} {
-  set_max_delay 1176.5 -ignore_clock_latency -from $reset_inputs
-  set_false_path -hold -from $reset_inputs
-}
-if {$top_mode eq "flow"} {
-  set_max_delay [expr {8 * $clock_period}] -ignore_clock_latency -from $reset_inputs
-}
 
 # ---------------------------------------------------------------------
 # Register port crossing

@@ -273,8 +273,7 @@ in the table below.
        BIST asynchronous.
      - ``rst_sync`` ends in a plain flop, so both edges of a reset reach
        the logic on a clock edge. Each receiving domain has a
-       ``rst_sync``, and the bypass applies only in shift mode
-       (specification 7.2).
+       ``rst_sync``, with no bypass in any mode (specification 7.2).
      - reg_reset, bist
 
 4. Protocol model findings

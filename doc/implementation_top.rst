@@ -253,20 +253,12 @@ typical view only. The exceptions, each with its reason, are these:
 * Crossings between ``clk`` and ``reg_clk`` are bounded to one core
   period with no hold check. Address, data and results are held stable
   behind a two-flop synchronizer.
-* ``bist_start``, and ``rst_n`` and ``reg_rst_n`` in func and bist, enter
-  synchronizers. They are bounded to one core period with no hold check.
-  In shift the resets reach the flops through the bypass mux and are
-  timed as inputs, each on the clock of its own domain (``rst_n`` on
-  ``clk``, ``reg_rst_n`` on ``reg_clk``). ``reg_rst_n`` also reaches
-  core flops there, and its paths get the whole shift period in place of
-  the crossing's bound of one core period, since the tester holds it.
+* ``bist_start``, ``rst_n`` and ``reg_rst_n`` enter synchronizers in
+  every mode. They are bounded to one core period with no hold check.
 * Outside shift the scan ports get eight core periods, one shift
   period, since the chains carry nothing to the tester there.
 * In the flow, ``scan_en`` and ``test_mode`` are bounded to eight core
-  periods, and the resets too, since only shift uses their paths to the
-  flops. The resets keep their hold and removal checks there, against an
-  input delay of 0, so that repair pads the synchronizers' reset pins as
-  shift needs.
+  periods.
 
 2.7 Scan
 --------

@@ -285,9 +285,9 @@ that uses it. The ``rst_sync`` releases through two stages with
 asynchronous reset and then passes one more plain flop, so both edges
 reach the synchronous-reset logic on a clock edge. All other registers use
 synchronous reset, because no ASAP7 scan flop has an asynchronous reset,
-and datapath registers have none. In shift mode (``scan_en`` high) the
-synchronized reset follows the reset pin, so the tester holds it; in func
-and bist the synchronized path is used.
+and datapath registers have none. The synchronizers have no scan bypass
+in any mode. In shift each flop's scan multiplexer overrides its
+synchronous reset, so the reset value does not matter there.
 
 A core reset alone clears the trackers, the spill queues and the register
 file, drops the transactions in flight, and stops the mesh credits and the

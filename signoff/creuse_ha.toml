@@ -67,11 +67,6 @@ modes     = ["shift"]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
-name      = ["rst_n", "reg_rst_n"]
-modes     = ["shift"]
-input_ns  = [0.0, 4.0]              # held by the tester through the bypass
-
-[[timing.port]]
 name      = "mesh_*"
 modes     = ["shift"]
 input_ns  = [0.0, 0.470]
@@ -122,18 +117,11 @@ scheme = "synchroniser"
 from   = ["bist_start"]
 reason = "outside pin, through a two-flop cdc_sync"
 
-# Resets through rst_sync; in shift the tester drives them through the bypass
+# Resets through rst_sync in every mode
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "reg_rst_n"]
-modes  = ["func", "bist"]
 reason = "asserted asynchronously, released through rst_sync in each domain"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "reg_rst_n"]
-modes  = ["shift"]
-reason = "scan_en selects the reset pin past the synchronizer, so the tester holds reset while shifting"
 
 # Activity of the saturation workload, the peak for power and IR drop
 [power]

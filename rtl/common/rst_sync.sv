@@ -1,11 +1,10 @@
 // =====================================================================
-// rst_sync.sv: reset synchronizer with scan bypass
+// rst_sync.sv: reset synchronizer, asynchronous assert
 // =====================================================================
 
 module rst_sync (
   input  logic clk,
   input  logic reset_n_in,
-  input  logic scan_en,
   output logic reset
 );
 
@@ -29,7 +28,8 @@ module rst_sync (
     stage3 <= stage2;
   end
 
-  // Tester holds reset in shift
-  assign reset = scan_en ? !reset_n_in : stage3;
+  // No scan bypass: every register behind this output has a synchronous
+  // reset, so the scan multiplexer of each flop overrides it in shift.
+  assign reset = stage3;
 
 endmodule

@@ -66,21 +66,18 @@ module creuse_ha
   rst_sync u_core_reset_sync (
     .clk        (clk),
     .reset_n_in (rst_n),
-    .scan_en    (scan_en),
     .reset      (core_reset)
   );
 
   rst_sync u_port_reset_sync (
     .clk        (reg_clk),
     .reset_n_in (reg_rst_n),
-    .scan_en    (scan_en),
     .reset      (port_reset)
   );
 
   rst_sync u_port_core_reset_sync (
     .clk        (clk),
     .reset_n_in (reg_rst_n),
-    .scan_en    (scan_en),
     .reset      (port_core_reset)
   );
 
