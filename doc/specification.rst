@@ -277,6 +277,20 @@ never waits on logic in the same cycle. Tracker entries and pipeline
 registers are gated by their write enables, and the SRAMs are deselected
 when idle. Every clock gate's test enable is ``scan_en``.
 
+The top's bands run behind a root ``clock_gate`` of their own, whose
+enable also comes from a flop on the ungated clock. Only the registers
+that take a pulse from outside the bands stay on the ungated clock: the
+mesh input registers, the output credit registers, the slice boundary
+registers, the memory completion path to the slices, the core side of
+the register port, the reset registers and the BIST start synchronizer.
+The enable flop is set by any valid or credit pulse that these registers
+take in the same cycle, by a register access seen in the core domain,
+and by work in any unit (a buffered, queued, parked or sent request, an
+output valid, a credit owed, the credit release after reset, or a core
+reset). It stays set for seven cycles after the last of these, so the
+status registers that follow the queues settle before the clock stops.
+``test_mode`` holds the gate open, so BIST runs on a free clock.
+
 7.2 Resets
 ----------
 

@@ -2,22 +2,24 @@
 # place_root_gate.tcl: root clock gate fixed below the clock pin
 # =====================================================================
 
-# The root gate is the clock gate whose clock pin is on the clock port's
-# net. It is fixed a few rows inside the edge under the clock pin, so the
-# tree starts where the clock enters and its enable flop stays close.
-proc place_root_clock_gate {clock_port rows_inside} {
+# The root gate is the clock gate on the clock port's net whose name
+# matches the pattern. It is fixed a few rows inside the edge under the
+# clock pin, so the tree starts where the clock enters and its enable
+# flop stays close.
+proc place_root_clock_gate {clock_port rows_inside {name_pattern *}} {
   set block [ord::get_db_block]
   set clock_term [$block findBTerm $clock_port]
   set clock_net [$clock_term getNet]
 
   set gate ""
   foreach iterm [$clock_net getITerms] {
-    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      set gate [$iterm getInst]
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]] && [string match $name_pattern [$inst getName]]} {
+      set gate $inst
     }
   }
   if {$gate eq ""} {
-    utl::error FLW 30 "no clock gate on the $clock_port net"
+    utl::error FLW 30 "no clock gate matching $name_pattern on the $clock_port net"
   }
 
   # Row under the pin, counted down from the north edge of the core

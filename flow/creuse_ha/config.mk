@@ -43,6 +43,7 @@ export MACRO_PLACEMENT_TCL  = $(TOP_FLOW_DIR)macros.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)regions.tcl
 export TAPCELL_TCL          = $(TOP_FLOW_DIR)tapcell.tcl
 export PDN_TCL              = $(TOP_FLOW_DIR)pdn.tcl
+export POST_PDN_TCL         = $(TOP_FLOW_DIR)post_pdn.tcl
 
 # Signals stay on M7 and below. M8 and M9 carry the supply only.
 export MIN_ROUTING_LAYER     = M2

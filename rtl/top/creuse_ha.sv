@@ -141,6 +141,66 @@ module creuse_ha
   logic [3:0]        slice_bist_fail [SLICES];
 
   // ------------------------------------------------------------------
+  // Root clock gate of the bands
+  // ------------------------------------------------------------------
+  localparam logic [2:0] BAND_TAIL = 3'd7;
+
+  logic             allowed_valid;
+  logic             error_valid;
+  logic             denied;
+  logic             ingress_busy;
+  logic             steer_busy;
+  logic             egress_busy;
+  logic             memory_busy;
+  logic             access_seen;
+  logic             band_wake;
+  logic             band_busy;
+  logic [2:0]       band_tail;
+  logic             band_enable;
+  logic             band_clk;
+  logic [SLICES-1:0] slice_retired;
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_retired
+    assign slice_retired[s] = slice_retire[s].request_valid || slice_retire[s].moved_valid ||
+                              slice_retire[s].response_valid;
+  end
+
+  // Pulses that the ungated input and boundary registers take this cycle.
+  // They reach only the enable flop, through as few gates as possible,
+  // because they come from the far slices late in the cycle.
+  assign band_wake = mesh_req_in_valid || mesh_rsp_in_valid || mesh_fwd_out_credit || mesh_rsp_out_credit ||
+                     (slice_verdict_valid != '0) || (slice_req_credit != '0) || (slice_retired != '0) ||
+                     (slice_fwd_valid != '0) || (slice_rsp_valid != '0) || (slice_mem_req_valid != '0) ||
+                     (slice_parity_error != '0);
+
+  // Work held in registers, as each unit's busy flag registered a cycle
+  // late. A pulse taken by a boundary register shows here two cycles
+  // later, which the tail covers.
+  assign band_busy = ingress_busy || allowed_valid || error_valid || denied || steer_busy ||
+                     egress_busy || memory_busy || access_seen || core_reset;
+
+  // The gate stays open a few cycles after the last work, so that status
+  // registers that follow the queues settle before the clock stops.
+  always_ff @(posedge clk) begin
+    if (band_wake || band_busy) begin
+      band_tail <= BAND_TAIL;
+    end else if (band_tail != 3'd0) begin
+      band_tail <= band_tail - 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    band_enable <= band_wake || band_busy || (band_tail != 3'd0) || test_mode;
+  end
+
+  clock_gate u_band_clock_gate (
+    .clk         (clk),
+    .enable      (band_enable),
+    .test_enable (scan_en),
+    .gated_clk   (band_clk)
+  );
+
+  // ------------------------------------------------------------------
   // Slices
   // ------------------------------------------------------------------
   ha_slice u_slice0 (
@@ -321,7 +381,8 @@ module creuse_ha
   logic [1:0]   decode_slice;
 
   mesh_ingress u_mesh_ingress (
-    .clk                (clk),
+    .clk                (band_clk),
+    .free_clk           (clk),
     .rst                (ingress_reset),
     .mesh_req_in_valid  (mesh_req_in_valid),
     .mesh_req_in_flit   (mesh_req_in_flit),
@@ -338,27 +399,25 @@ module creuse_ha
     .decode_request     (decode_request),
     .decode_slice       (decode_slice),
     .rsp_in_valid       (slice_rsp_in_valid),
-    .rsp_in             (slice_rsp_in)
+    .rsp_in             (slice_rsp_in),
+    .busy               (ingress_busy)
   );
 
   logic [REGIONS-1:0]    region_enable;
   logic [27:0]           region_base  [REGIONS];
   logic [27:0]           region_limit [REGIONS];
   logic [31:0]           region_mask  [REGIONS];
-  logic                  allowed_valid;
   request_t              allowed_request [SLICES];
   logic [1:0]            allowed_slice;
-  logic                  error_valid;
   logic [AGENT_BITS-1:0] error_agent;
   logic [TXN_BITS-1:0]   error_txn_id;
   logic [WORLD_BITS-1:0] error_world;
   logic [LINE_BITS-1:0]  error_line;
-  logic                  denied;
 
   perm_check #(
     .REGIONS (REGIONS)
   ) u_perm_check (
-    .clk             (clk),
+    .clk             (band_clk),
     .rst             (check_reset),
     .decode_valid    (decode_valid),
     .decode_legal    (decode_legal),
@@ -389,12 +448,9 @@ module creuse_ha
   logic [7:0]   spill_addr;
   logic [127:0] spill_wdata;
   logic [127:0] spill_rdata [2];
-  // verilator lint_off UNUSEDSIGNAL
-  logic         steer_idle;
-  // verilator lint_on UNUSEDSIGNAL
-
   slice_steer u_slice_steer (
-    .clk                 (clk),
+    .clk                 (band_clk),
+    .free_clk            (clk),
     .rst                 (steer_reset),
     .early_valid         (decode_valid),
     .early_slice         (decode_slice),
@@ -417,7 +473,7 @@ module creuse_ha
     .bist_addr           (spill_addr),
     .bist_wdata          (spill_wdata),
     .bist_rdata          (spill_rdata),
-    .idle                (steer_idle)
+    .busy                (steer_busy)
   );
 
   // ------------------------------------------------------------------
@@ -426,7 +482,8 @@ module creuse_ha
   logic [AGENT_BITS-1:0] home_node;
 
   mesh_egress u_mesh_egress (
-    .clk                 (clk),
+    .clk                 (band_clk),
+    .free_clk            (clk),
     .rst                 (egress_reset),
     .home_node           (home_node),
     .fwd_valid           (slice_fwd_valid),
@@ -446,11 +503,13 @@ module creuse_ha
     .mesh_fwd_out_credit (mesh_fwd_out_credit),
     .mesh_rsp_out_valid  (mesh_rsp_out_valid),
     .mesh_rsp_out_flit   (mesh_rsp_out_flit),
-    .mesh_rsp_out_credit (mesh_rsp_out_credit)
+    .mesh_rsp_out_credit (mesh_rsp_out_credit),
+    .busy                (egress_busy)
   );
 
   mem_port u_mem_port (
-    .clk            (clk),
+    .clk            (band_clk),
+    .free_clk       (clk),
     .rst            (memory_reset),
     .mem_req_valid  (slice_mem_req_valid),
     .mem_req        (slice_mem_req),
@@ -462,7 +521,8 @@ module creuse_ha
     .mc_req_data    (mc_req_data),
     .mc_cpl_valid   (mc_cpl_valid),
     .mc_cpl_ready   (mc_cpl_ready),
-    .mc_cpl_data    (mc_cpl_data)
+    .mc_cpl_data    (mc_cpl_data),
+    .busy           (memory_busy)
   );
 
   // ------------------------------------------------------------------
@@ -493,7 +553,8 @@ module creuse_ha
     .access_word  (access_word),
     .access_wdata (access_wdata),
     .access_rdata (access_rdata),
-    .access_err   (access_err)
+    .access_err   (access_err),
+    .access_seen  (access_seen)
   );
 
   logic        bist_request;
@@ -506,7 +567,7 @@ module creuse_ha
   reg_file #(
     .REGIONS (REGIONS)
   ) u_reg_file (
-    .clk           (clk),
+    .clk           (band_clk),
     .rst           (file_reset),
     .access_valid  (access_valid),
     .access_write  (access_write),
@@ -537,7 +598,8 @@ module creuse_ha
   mbist_ctrl #(
     .READ_LATENCY (2)
   ) u_mbist_ctrl (
-    .clk            (clk),
+    .clk            (band_clk),
+    .free_clk       (clk),
     .rst            (bist_reset),
     .scan_en        (scan_en),
     .test_mode      (test_mode),

@@ -8,6 +8,7 @@ module mbist_ctrl
   parameter int READ_LATENCY = 1
 ) (
   input  logic                clk,
+  input  logic                free_clk,
   input  logic                rst,
   input  logic                scan_en,
   input  logic                test_mode,
@@ -39,14 +40,16 @@ module mbist_ctrl
   logic pin_last;
   logic start;
 
+  // The pin is followed on the ungated clock, so an edge that came while
+  // the root gate was shut is not seen later.
   cdc_sync #(.WIDTH(1)) u_start_sync (
-    .clk (clk),
+    .clk (free_clk),
     .d   (bist_start_pin),
     .q   (pin_level)
   );
 
   // Reset high, so a pin already high when reset ends is not an edge
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     if (rst) begin
       pin_last <= 1'b1;
     end else begin

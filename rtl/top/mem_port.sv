@@ -6,6 +6,7 @@ module mem_port
   import ha_pkg::*;
 (
   input  logic               clk,
+  input  logic               free_clk,
   input  logic               rst,
 
   input  logic [SLICES-1:0]  mem_req_valid,
@@ -20,8 +21,10 @@ module mem_port
   input  logic               mc_cpl_valid,
   output logic               mc_cpl_ready,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [31:0]        mc_cpl_data
+  input  logic [31:0]        mc_cpl_data,
   // verilator lint_on UNUSEDSIGNAL
+
+  output logic               busy
 );
 
   localparam int SLICE_DEPTH = 4;
@@ -42,7 +45,8 @@ module mem_port
     logic [2:0]   count;
     logic         queue_empty;
 
-    always_ff @(posedge clk) begin
+    // Boundary registers, on the ungated clock
+    always_ff @(posedge free_clk) begin
       if (rst) begin
         boundary_valid <= 1'b0;
       end else begin
@@ -50,8 +54,10 @@ module mem_port
       end
     end
 
-    always_ff @(posedge clk) begin
-      boundary <= mem_req[s];
+    always_ff @(posedge free_clk) begin
+      if (mem_req_valid[s]) begin
+        boundary <= mem_req[s];
+      end
     end
 
     // Every request is written to the queue, also one that the arbiter
@@ -191,13 +197,16 @@ module mem_port
   // ------------------------------------------------------------------
   // Completion routing by tag
   // ------------------------------------------------------------------
+
+  // Completions go straight to the slices on the ungated clock, so the
+  // root gate of the bands never waits for memory.
   logic       cpl_taken;
   logic [1:0] cpl_slice;
 
   assign cpl_taken = mc_cpl_valid && mc_cpl_ready;
   assign cpl_slice = mc_cpl_data[6:5];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     if (rst) begin
       mc_cpl_ready <= 1'b0;
     end else begin
@@ -206,7 +215,7 @@ module mem_port
   end
 
   for (genvar s = 0; s < SLICES; s++) begin : g_completion
-    always_ff @(posedge clk) begin
+    always_ff @(posedge free_clk) begin
       if (rst) begin
         cpl_valid[s] <= 1'b0;
       end else begin
@@ -214,9 +223,18 @@ module mem_port
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge free_clk) begin
       cpl_tracker[s] <= mc_cpl_data[4:0];
     end
+  end
+
+  // ------------------------------------------------------------------
+  // Work in flight, for the root gate
+  // ------------------------------------------------------------------
+
+  // Registered, since it crosses the band to the root gate
+  always_ff @(posedge free_clk) begin
+    busy <= (queue_ready != '0) || (mem_req_credit != '0) || mc_req_valid || skid_valid;
   end
 
 endmodule

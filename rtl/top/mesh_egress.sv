@@ -6,6 +6,7 @@ module mesh_egress
   import ha_pkg::*;
 (
   input  logic                  clk,
+  input  logic                  free_clk,
   input  logic                  rst,
 
   input  logic [AGENT_BITS-1:0] home_node,
@@ -29,7 +30,9 @@ module mesh_egress
   input  logic                  mesh_fwd_out_credit,
   output logic                  mesh_rsp_out_valid,
   output logic [FLIT_BITS-1:0]  mesh_rsp_out_flit,
-  input  logic                  mesh_rsp_out_credit
+  input  logic                  mesh_rsp_out_credit,
+
+  output logic                  busy
 );
 
   localparam int SLICE_DEPTH = 4;
@@ -72,8 +75,8 @@ module mesh_egress
     logic [1:0] rsp_write;
     logic [2:0] rsp_count;
 
-    // Boundary registers
-    always_ff @(posedge clk) begin
+    // Boundary registers, on the ungated clock
+    always_ff @(posedge free_clk) begin
       if (rst) begin
         fwd_boundary_valid <= 1'b0;
         rsp_boundary_valid <= 1'b0;
@@ -83,9 +86,16 @@ module mesh_egress
       end
     end
 
-    always_ff @(posedge clk) begin
-      fwd_boundary <= fwd[s];
-      rsp_boundary <= rsp[s];
+    always_ff @(posedge free_clk) begin
+      if (fwd_valid[s]) begin
+        fwd_boundary <= fwd[s];
+      end
+    end
+
+    always_ff @(posedge free_clk) begin
+      if (rsp_valid[s]) begin
+        rsp_boundary <= rsp[s];
+      end
     end
 
     // Forward queue
@@ -208,7 +218,9 @@ module mesh_egress
   logic       fwd_send;
   logic       rsp_send;
 
-  always_ff @(posedge clk) begin
+  // Credit pulses arrive while the root gate is shut, so these registers
+  // take the ungated clock.
+  always_ff @(posedge free_clk) begin
     if (rst) begin
       fwd_credit_in <= 1'b0;
       rsp_credit_in <= 1'b0;
@@ -408,6 +420,16 @@ module mesh_egress
     mesh_rsp_out_flit[FLIT_STATE_LSB +: 2]            = rsp_port_state;
     mesh_rsp_out_flit[FLIT_ADDR_LSB + 6 +: LINE_BITS] = rsp_port_line;
     mesh_rsp_out_flit[FLIT_TAG_LSB +: 6]              = rsp_port_home_tag;
+  end
+
+  // ------------------------------------------------------------------
+  // Work in flight, for the root gate
+  // ------------------------------------------------------------------
+  // Registered, since it crosses the band to the root gate
+  always_ff @(posedge free_clk) begin
+    busy <= (fwd_ready != '0) || (rsp_ready != '0) || (error_count != 4'd0) || error_valid ||
+            (fwd_credit != '0) || (rsp_credit != '0) || fwd_credit_in || rsp_credit_in ||
+            mesh_fwd_out_valid || mesh_rsp_out_valid || !error_ready;
   end
 
 endmodule

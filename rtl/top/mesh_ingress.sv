@@ -6,6 +6,7 @@ module mesh_ingress
   import ha_pkg::*;
 (
   input  logic                 clk,
+  input  logic                 free_clk,
   input  logic                 rst,
 
   input  logic                 mesh_req_in_valid,
@@ -30,7 +31,9 @@ module mesh_ingress
   output logic [1:0]           decode_slice,
 
   output logic [SLICES-1:0]    rsp_in_valid,
-  output response_in_t         rsp_in [SLICES]
+  output response_in_t         rsp_in [SLICES],
+
+  output logic                 busy
 );
 
   localparam int BUFFER_DEPTH = 8;
@@ -48,7 +51,9 @@ module mesh_ingress
   // Cycle 1: input registers
   // ------------------------------------------------------------------
 
-  // Only the fields that the block uses are registered
+  // Only the fields that the block uses are registered. These registers
+  // take the ungated clock, since a flit can arrive while the root gate of
+  // the bands is shut; the gate opens for the cycle that reads them.
   logic          req_flit_valid;
   held_request_t arriving;
   logic          rsp_flit_valid;
@@ -56,7 +61,7 @@ module mesh_ingress
   logic          rsp_dirty;
   logic [5:0]    rsp_home_tag;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     if (rst) begin
       req_flit_valid <= 1'b0;
       rsp_flit_valid <= 1'b0;
@@ -66,12 +71,17 @@ module mesh_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    arriving.opcode <= mesh_req_in_flit[FLIT_OPCODE_LSB +: 4];
-    arriving.world  <= mesh_req_in_flit[FLIT_WORLD_LSB +: WORLD_BITS];
-    arriving.source <= mesh_req_in_flit[FLIT_SOURCE_LSB +: AGENT_BITS];
-    arriving.txn_id <= mesh_req_in_flit[FLIT_TXN_LSB +: TXN_BITS];
-    arriving.line   <= mesh_req_in_flit[FLIT_ADDR_LSB + 6 +: LINE_BITS];
+  always_ff @(posedge free_clk) begin
+    if (mesh_req_in_valid) begin
+      arriving.opcode <= mesh_req_in_flit[FLIT_OPCODE_LSB +: 4];
+      arriving.world  <= mesh_req_in_flit[FLIT_WORLD_LSB +: WORLD_BITS];
+      arriving.source <= mesh_req_in_flit[FLIT_SOURCE_LSB +: AGENT_BITS];
+      arriving.txn_id <= mesh_req_in_flit[FLIT_TXN_LSB +: TXN_BITS];
+      arriving.line   <= mesh_req_in_flit[FLIT_ADDR_LSB + 6 +: LINE_BITS];
+    end
+  end
+
+  always_ff @(posedge free_clk) begin
     rsp_opcode      <= mesh_rsp_in_flit[FLIT_OPCODE_LSB +: 4];
     rsp_dirty       <= mesh_rsp_in_flit[FLIT_STATE_LSB];
     rsp_home_tag    <= mesh_rsp_in_flit[FLIT_TAG_LSB +: 6];
@@ -237,6 +247,17 @@ module mesh_ingress
       mesh_req_in_credit <= (req_pending != 4'd0);
       mesh_rsp_in_credit <= (rsp_pending != 4'd0);
     end
+  end
+
+  // ------------------------------------------------------------------
+  // Work in flight, for the root gate
+  // ------------------------------------------------------------------
+
+  // Registered, since it crosses the band to the root gate
+  always_ff @(posedge free_clk) begin
+    busy <= req_flit_valid || rsp_flit_valid || !buffer_empty || decode_valid ||
+            (rsp_in_valid != '0) || !released || (req_owed != 4'd0) || (rsp_owed != 4'd0) ||
+            mesh_req_in_credit || mesh_rsp_in_credit;
   end
 
 endmodule

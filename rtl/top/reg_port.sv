@@ -23,7 +23,8 @@ module reg_port (
   output logic [9:0]  access_word,
   output logic [31:0] access_wdata,
   input  logic [31:0] access_rdata,
-  input  logic        access_err
+  input  logic        access_err,
+  output logic        access_seen
 );
 
   // ------------------------------------------------------------------
@@ -128,6 +129,7 @@ module reg_port (
   end
 
   assign access_valid = settle[1] && pending && !core_rst && !port_rst;
+  assign access_seen  = request_seen;
   assign access_write = held_write;
   assign access_word  = held_word;
   assign access_wdata = held_wdata;

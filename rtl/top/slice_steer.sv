@@ -4,6 +4,7 @@
 
 module slice_steer import ha_pkg::*; (
   input  logic               clk,
+  input  logic               free_clk,
   input  logic               rst,
 
   input  logic               early_valid,
@@ -33,7 +34,7 @@ module slice_steer import ha_pkg::*; (
   input  logic [127:0]       bist_wdata,
   output logic [127:0]       bist_rdata [2],
 
-  output logic               idle
+  output logic               busy
 );
 
   // ------------------------------------------------------------------
@@ -46,20 +47,23 @@ module slice_steer import ha_pkg::*; (
   // received in that cycle, since the slices are still in reset.
   logic [SLICES-1:0] slice_reset;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     slice_reset <= {SLICES{rst}};
   end
 
   // ------------------------------------------------------------------
   // Slice outputs, registered on the top side of the boundary
   // ------------------------------------------------------------------
+
+  // On the ungated clock, so that a slice output is taken while the root
+  // gate of the bands is shut
   logic [SLICES-1:0] verdict_valid;
   verdict_t          verdict [SLICES];
   retire_t           retire [SLICES];
   pool_status_t      pool [SLICES];
   logic [SLICES-1:0] credit;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     for (int s = 0; s < SLICES; s++) begin
       if (slice_reset[s]) begin
         verdict_valid[s] <= 1'b0;
@@ -75,9 +79,11 @@ module slice_steer import ha_pkg::*; (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     for (int s = 0; s < SLICES; s++) begin
-      verdict[s] <= slice_verdict[s];
+      if (slice_verdict_valid[s]) begin
+        verdict[s] <= slice_verdict[s];
+      end
     end
   end
 
@@ -459,16 +465,30 @@ module slice_steer import ha_pkg::*; (
   end
 
   // ------------------------------------------------------------------
-  // Ingress flow control and idle
+  // Ingress flow control
   // ------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (rst) begin
       in_ready <= 1'b0;
-      idle     <= 1'b1;
     end else begin
       in_ready <= !(|fifo_nearly_full) && !(|queue_nearly_full);
-      idle     <= !(|held) && !in_valid;
     end
+  end
+
+  // ------------------------------------------------------------------
+  // Work in flight, for the root gate
+  // ------------------------------------------------------------------
+  logic [SLICES-1:0] boundary_busy;
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_busy
+    assign boundary_busy[s] = verdict_valid[s] || credit[s] ||
+                              retire[s].request_valid || retire[s].moved_valid || retire[s].response_valid;
+  end
+
+  // Registered, since it crosses the band to the root gate
+  always_ff @(posedge free_clk) begin
+    busy <= (held != '0) || (slice_req_valid != '0) || (slice_wake != '0) || (boundary_busy != '0) ||
+            early_valid || in_valid || !in_ready;
   end
 
 endmodule
