@@ -293,7 +293,8 @@ module ha_slice_tb;
       credit_due[MEM].push_back(cycle + credit_delay[MEM]);
     end
     if (fwd_valid) begin
-      bit dirty = dirty_mode == 2 ? $urandom % 2 : dirty_mode == 1;
+      bit dirty = dirty_mode == 1;
+      if (dirty_mode == 2) dirty = 1'($urandom % 2);
       messages.push_back('{snoop: 1, entry: fwd.entry, dirty: dirty, due: cycle + between(snoop_min, snoop_max),
                            hold: hold_snoops, agent: int'(fwd.target)});
       credit_due[FWD].push_back(cycle + credit_delay[FWD]);
@@ -1027,6 +1028,7 @@ module ha_slice_tb;
     int read_window [2] = '{2, 4};
     int backoff [2] = '{0, 0};
     int stop = cycle + requests * 40 + 4000;
+    bit offer;
 
     while (made < requests || refused[0].size() > 0 || refused[1].size() > 0) begin
       @(negedge clk);
@@ -1058,8 +1060,12 @@ module ha_slice_tb;
         end
       end
 
-      // New request
-      if (made < requests && between(0, 99) < rate && send_queue.size() < 2) begin
+      // New request. Draws stay out of && and ?: operands, because some
+      // builds of the simulator evaluate those eagerly, which moves every
+      // later draw.
+      offer = 0;
+      if (made < requests) offer = between(0, 99) < rate;
+      if (offer && send_queue.size() < 2) begin
         bit [2:0]  op;
         int        agent;
         bit [33:0] line;
@@ -1071,9 +1077,13 @@ module ha_slice_tb;
         if (release_op(op) || op == OP_CLEAN_UNIQUE) begin
           int set = int'(set_of(line));
           for (int w = 0; w < WAYS; w++) begin
-            if (u_model.dir_line[set][w] == line && u_model.dir_state[set][w] == STATE_UNIQUE && between(0, 1)) agent = int'(u_model.dir_owner[set][w]);
-            if (u_model.dir_line[set][w] == line && u_model.dir_state[set][w] == STATE_SHARED && between(0, 1)) begin
-              for (int a = 0; a < AGENTS; a++) if (u_model.dir_sharers[set][w][a]) agent = a;
+            if (u_model.dir_line[set][w] == line && u_model.dir_state[set][w] == STATE_UNIQUE) begin
+              if (between(0, 1)) agent = int'(u_model.dir_owner[set][w]);
+            end
+            if (u_model.dir_line[set][w] == line && u_model.dir_state[set][w] == STATE_SHARED) begin
+              if (between(0, 1)) begin
+                for (int a = 0; a < AGENTS; a++) if (u_model.dir_sharers[set][w][a]) agent = a;
+              end
             end
           end
         end

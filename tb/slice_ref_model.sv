@@ -111,6 +111,7 @@ module slice_ref_model import ha_pkg::*; (
     verdict_kind_t kind;
     int            blocker;
     bit            loose;
+    int            holder;
   } judgement_t;
 
   txn_t      tx [SLOTS];
@@ -401,10 +402,11 @@ module slice_ref_model import ha_pkg::*; (
     int         free;
     txn_t       t;
 
-    j = '{kind: VERDICT_ACCEPT, blocker: 0, loose: 0};
+    j = '{kind: VERDICT_ACCEPT, blocker: 0, loose: 0, holder: -1};
     holder = holder_of_line(r.line, pessimistic);
     if (holder >= 0) begin
       j.kind    = VERDICT_LINE;
+      j.holder  = holder;
       j.blocker = blocker_of(holder, pessimistic, j.loose);
       return j;
     end
@@ -420,6 +422,7 @@ module slice_ref_model import ha_pkg::*; (
       holder    = holder_of_way(int'(set_of(r.line)), t.blocked_way, pessimistic);
       if (holder < 0) holder = holder_of_line(dir_line[int'(set_of(r.line))][t.blocked_way], pessimistic);
       j.kind    = VERDICT_LINE;
+      j.holder  = holder;
       j.blocker = holder >= 0 ? blocker_of(holder, pessimistic, j.loose) : 0;
       return j;
     end
@@ -434,27 +437,49 @@ module slice_ref_model import ha_pkg::*; (
     return j;
   endfunction
 
-  function automatic bit tracker_taken(input int tracker, input int except);
+  function automatic bit tracker_held(input int tracker, input int except);
     for (int s = 0; s < SLOTS; s++) begin
       if (s != except && tx[s].live && tx[s].stage == 0 && tx[s].tracker == tracker) return 1;
-    end
-    foreach (moves[m]) begin
-      if (moves[m].tracker == tracker) return 1;
     end
     return 0;
   endfunction
 
+  function automatic bit tracker_taken(input int tracker, input int except);
+    foreach (moves[m]) begin
+      if (moves[m].tracker == tracker) return 1;
+    end
+    return tracker_held(tracker, except);
+  endfunction
+
+  function automatic int parked_move(input int entry);
+    foreach (moves[m]) begin
+      if (moves[m].entry == entry) return m;
+    end
+    return -1;
+  endfunction
+
+  // A holder of unknown tracker may have left in a move not yet matched
+  // to it, so the response entry of that move also fits.
   function automatic bit same(input judgement_t j, input verdict_t v);
     if (v.kind != j.kind) return 0;
-    if (j.loose) return !v.blocker[5] && !tracker_taken(int'(v.blocker[4:0]), -1);
+    if (j.loose && v.blocker[5]) return parked_move(int'(v.blocker[3:0])) >= 0 && grant_ready(j.holder);
+    if (j.loose) return !tracker_taken(int'(v.blocker[4:0]), -1);
     return int'(v.blocker) == j.blocker;
   endfunction
 
-  // A tracker named by a refusal is learnt when it was not yet known.
+  // A tracker or move named by a refusal is learnt when it was not yet known.
   function automatic void learn_blocker(input bit [33:0] line, input verdict_t v);
     int holder = holder_of_line(line, 1);
-    if (holder >= 0 && tx[holder].tracker < 0 && !v.blocker[5] && in_tracker(holder, 1)) begin
+    int move;
+    if (holder < 0 || tx[holder].tracker >= 0 || !in_tracker(holder, 1)) return;
+    if (!v.blocker[5]) begin
       tx[holder].tracker = int'(v.blocker[4:0]);
+      return;
+    end
+    move = parked_move(int'(v.blocker[3:0]));
+    if (move >= 0 && grant_ready(holder)) begin
+      hand_over(holder, moves[move]);
+      moves.delete(move);
     end
   endfunction
 
@@ -568,6 +593,7 @@ module slice_ref_model import ha_pkg::*; (
             bit [1:0]  state   = dir_state[set][w];
             bit [31:0] sharers = dir_sharers[set][w];
             bit [4:0]  owner   = dir_owner[set][w];
+            txn_t      switched;
 
             // New line into way w, the first victim back into its way
             dir_line[set][w]    = dir_line[set][old_way];
@@ -579,12 +605,16 @@ module slice_ref_model import ha_pkg::*; (
             dir_sharers[set][old_way] = tx[s].owner_forward ? '0 : tx[s].fwd_left;
             dir_owner[set][old_way]   = tx[s].owner_forward ? tx[s].owner : '0;
 
-            tx[s].way              = w;
-            tx[s].victim_line      = f.line;
-            tx[s].owner            = owner;
-            tx[s].read_after_snoop = state == STATE_UNIQUE;
-            add_forward(tx[s], state == STATE_UNIQUE ? 2'd3 : 2'd1,
+            // Edit a copy, because the simulator loses the other fields of
+            // tx[s] when the element itself is passed to an inout argument.
+            switched                  = tx[s];
+            switched.way              = w;
+            switched.victim_line      = f.line;
+            switched.owner            = owner;
+            switched.read_after_snoop = state == STATE_UNIQUE;
+            add_forward(switched, state == STATE_UNIQUE ? 2'd3 : 2'd1,
                         state == STATE_UNIQUE ? 32'd1 << owner : sharers, f.line, state == STATE_UNIQUE);
+            tx[s] = switched;
             if (last_replaced == old_way) last_replaced = w;
             if (trace) $display("%0d model: victim of line %09h moved from way %0d to way %0d", cycle, tx[s].line, old_way, w);
             if (tx[s].fwd_left[f.target] && tx[s].fwd_op == f.opcode) return s;
@@ -676,8 +706,9 @@ module slice_ref_model import ha_pkg::*; (
     if (!m.write && tx[found].owner_dirty && !tx[found].write_done) begin
       fail($sformatf("MemRead of line 0x%09h before the completion of the owner's MemWrite", m.line));
     end
+    // The tracker of a move not yet matched has retired, so it may be reused.
     if (tx[found].tracker < 0) begin
-      if (tracker_taken(int'(m.tracker), found)) begin
+      if (tracker_held(int'(m.tracker), found)) begin
         fail($sformatf("%s of line 0x%09h names tracker %0d, which another request holds", name, m.line, m.tracker));
       end
       tx[found].tracker = int'(m.tracker);
