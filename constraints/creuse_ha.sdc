@@ -150,13 +150,15 @@ if {$top_mode eq "flow"} {
 # Resets and asynchronous inputs
 # ---------------------------------------------------------------------
 
-# Reset assertion and the BIST start pin enter synchronizers in every
-# mode. Each is bounded to one core period so the release skew across the
-# two stages stays below a cycle, and hold has no meaning on them.
+# Reset assertion enters the synchronizers in every mode. It is bounded
+# to one core period so the release skew across the two stages stays
+# below a cycle, and hold has no meaning on it.
 set reset_inputs [get_ports {rst_n reg_rst_n}]
 set_max_delay $clock_period -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
+# The BIST start pin enters a two-flop synchronizer. It is bounded to one
+# core period like the resets, and hold has no meaning on it.
 set bist_start_input [get_ports {bist_start}]
 set_input_delay -clock clk 0 $bist_start_input
 set_max_delay 1176.5 -ignore_clock_latency -from $bist_start_input
