@@ -19,23 +19,24 @@ the top runs in a band. M8 and M9 carry the supply only.
 --------
 
 The figures below come from the synthesis and the legal placement of
-the last run (run 12 in section 2.10), and from the routed layout.
-Slices and SRAMs are counted apart.
+the last run (run 14 in section 2.10), and from the routed layout (run
+T7). Slices and SRAMs are counted apart.
 
 ==================================  ===========  ===========  ===========
 Figure                              Synthesis    Placement    Routed
 ==================================  ===========  ===========  ===========
-Top cells (taps and fill excluded)  37,344       43,357       48,587
-Flops                               12,519       12,519       12,519
-Clock gates                         611          611          611
-Standard-cell area                  n/a          8,110 um2    8,466 um2
+Top cells (taps and fill excluded)  38,265       45,078       52,298
+Flops                               12,527       12,527       12,527
+Clock gates                         704          704          704
+Standard-cell area                  n/a          8,239 um2    8,723 um2
 ==================================  ===========  ===========  ===========
 
 The limit for the top's netlist is 45,000 logic cells, 1.5 times the
-planned 30,000, so 7,656 cells (17%) remain. The registers added for
-timing (section 2.8) account for about 1,400 flops of the 12,519.
-The routed count adds the clock tree (903 buffers), about 4,800 hold
-buffers and delay cells, and one tie cell for each constant output.
+planned 30,000, so about 6,700 cells (15%) remain. The registers added
+for timing (section 2.8) account for about 1,400 flops of the 12,527.
+The routed count adds the clock tree (1,024 buffers on both clocks),
+6,790 hold buffers and delay cells, and one tie cell for each
+constant output.
 
 2.2 Outline
 -----------
@@ -384,6 +385,8 @@ Run  Change                                                 Synth   Placed  WNS 
 11   verdict class looked up a cycle ahead                  37,344  43,245  +19.3     0         11.3
 12   rows kept free above the slices' north pins, less      37,344  43,357  -10.7     -0.01     11.0
      global routing reserve on M6 and M7
+13   root clock gate of the bands, busy terms combinational 38,072  44,937  -162.3    -0.70     9.2
+14   each unit's busy flag registered                       38,265  45,078  -147.7    -8.01     9.4
 ===  =====================================================  ======  ======  ========  ========  =====
 
 Run 2 failed because the boxes put the whole distance from each slice
@@ -398,7 +401,16 @@ from one register or SRAM to logic 250 um away, and each was cut by a
 register until run 10 met the period. Run 11 took the start of the
 parking paths off a table lookup and left only the SRAM crossings
 within 60 ps. Run 12 changed placement for routing alone (section
-2.12). Its one miss is the SRAM read path above, which the tree
+2.12). Runs 13 and 14 added the root clock gate (specification 7.1).
+In run 13 the enable flop took every unit's busy term through one deep
+OR. The worst path ran from a slice's ``rsp_valid`` pin through buffer
+chains and 16 gates (-182 ps with the pulses also reloading the tail
+counter, -162 ps without).
+Run 14 registers each unit's busy flag beside the unit, which leaves
+only the slices' pulses on long paths into the enable and tail flops
+(-148 ps on ``parity_error`` of slice 0, through the placer's weak slew
+buffers). Repair after the tree met these paths (+46.7 ps, section
+2.13), and run 14 is the layout (run T7). Its one miss is the SRAM read path above, which the tree
 mends.
 
 2.11 Clock tree
@@ -406,7 +418,11 @@ mends.
 
 Both clocks are built from their ports with LVT buffers from
 ``BUFx4_ASAP7_75t_L`` to ``BUFx24_ASAP7_75t_L``, a skew target of
-25 ps and the half-width rule on the trunks. The slices stay on the
+25 ps and the half-width rule on the trunks. The root clock gate of the
+bands is fixed four rows under the ``clk`` pin before placement, so the
+gated tree starts where the clock enters and the enable flop is placed
+beside it. The ungated registers (811 of them) and the slices' clock
+pins hang on the same tree above the gate. The slices stay on the
 ``clk`` tree as sinks whose insertion comes from their views, so the
 builder feeds their clock pins early by that insertion. The spill SRAMs'
 clock pins are taken off before the tree and hung on the register tree
@@ -419,11 +435,11 @@ The tree is summarized below.
 ==========================  ==================  ================
 Figure                      ``clk``             ``reg_clk``
 ==========================  ==================  ================
-Sinks                       12,438              85
-Buffers                     894                 7
-Levels                      10                  3
-Largest slew at a register  42 ps               19 ps
-Wire                        31.5 mm             0.26 mm
+Sinks                       12,446              85
+Buffers                     1,005               17
+Levels                      10                  5
+Largest slew at a register  45 ps               18 ps
+Wire                        36.7 mm             0.51 mm
 ==========================  ==================  ================
 
 The slices' registers see the pin's arrival plus the insertion that
@@ -433,13 +449,13 @@ slew at the pin). The routed arrivals are listed below, in ps.
 ==========================  ===================  ===================
 Registers                   SS                   FF
 ==========================  ===================  ===================
-Top, least to most          356 to 395           212 to 240
-Top, mean                   367                  222
-Slice clock pins            110 to 113           66 to 69
-Slice registers             333 to 372           202 to 229
+Top, least to most          327 to 363           176 to 219
+Top, mean                   345                  196
+Slice clock pins            100 to 102           56 to 59
+Slice registers             324 to 361           192 to 218
 ==========================  ===================  ===================
 
-Every register of a slice is thus clocked within 35 ps of the top's
+Every register of a slice is thus clocked within 22 ps of the top's
 mean, at both corners.
 
 The column has no rows, so each SRAM's clock buffer is placed in the
@@ -449,8 +465,10 @@ after it. Timing is met, because the read data has time to spare, and
 hold at the SRAM inputs is padded by repair.
 
 Hold repair may use the delay cells ``HB1xp67`` to ``HB4xp67``, which
-the platform bars as weak. Without them hold repair added 5,148 buffers
-after the tree, with them 3,840, most of them on the scan chains. Every
+the platform bars as weak. Before the root gate, hold repair added 5,148
+buffers after the tree without them and 3,840 with them, most of them on
+the scan chains. With the root gate it added 5,068. Where the extra
+1,200 go was not analysed. Every
 constant output port has a tie cell of its own beside its pin (166
 were added), because synthesis ties them all to one net.
 
@@ -484,37 +502,40 @@ Free rows over the pins, 10% reserve on M6 and M7      24
 The same at a placement density of 0.55                45
 =====================================================  ==========
 
-The third row is the layout. Its 24 edges each carry one track over the
-reserve and none over the tracks, and detailed routing cleared every
-violation in five passes (4,433, 990, 359, 70, 43, then 0). No antenna
-violation was found after global or detailed routing. Note that the
-layout therefore does not meet the rule of no overflow at global route.
+The fourth row was the layout before the root gate. Its 24 edges each
+carried one track over the reserve and none over the tracks. The layout
+with the root gate (run T7) ends global routing with 70 such edges, each
+one track over the reserve with free tracks left, and detailed routing
+cleared every violation in six passes (4,601, 958, 337, 91, 48, then 0).
+No antenna violation was found after global or detailed routing. Note
+that the layout therefore does not meet the rule of no overflow at
+global route.
 
 2.13 Results by stage
 ---------------------
 
-Each stage was timed at SS and FF with the slices' views of that
-corner and the constraints as sign-off reads them. Placement and the
+Each stage of run T7 was timed at SS and FF with the slices' views of
+that corner and the constraints as sign-off reads them. Placement and the
 tree are timed on estimates, global routing on its routes, and the
 routed stages on extraction. Slack is in ps.
 
 =================  =========  =========  =========  =========
 Figure             Tree       Global     Detailed   Final
 =================  =========  =========  =========  =========
-Setup WNS, SS      +21.2      +51.9      +60.3      +59.7
-Setup WNS, FF      +296.5     +310.4     +315.3     +315.1
+Setup WNS, SS      +46.7      +57.1      +62.8      +62.5
+Setup WNS, FF      +303.1     +308.8     +319.1     +319.0
 Setup TNS          0          0          0          0
-Hold WNS, SS       +34.1      +45.8      +42.1      +42.2
-Hold WNS, FF       +18.7      +18.2      +14.9      +14.9
+Hold WNS, SS       +22.0      +36.3      +39.0      +39.0
+Hold WNS, FF       +16.9      +17.7      +14.3      +14.3
 Hold TNS           0          0          0          0
-Top mean, SS       366        369        367        367
-Slice registers    332 to     333 to     333 to     333 to
-at SS              371        374        372        372
-Edges over         n/a        24         n/a        n/a
+Top mean, SS       346        345        345        345
+Slice registers    323 to     324 to     324 to     324 to
+at SS              360        362        361        361
+Edges over         n/a        70         n/a        n/a
 DRC violations     n/a        n/a        0          0
 Antenna faults     n/a        0          0          0
-Top cells          46,611     48,587     48,587     48,587
-Row utilization    38.9%      39.8%      39.8%      39.8%
+Top cells          49,451     52,298     52,298     52,298
+Row utilization    39.7%      41.0%      41.0%      41.0%
 =================  =========  =========  =========  =========
 
 Row utilization counts the standard cells over the rows, which stop
