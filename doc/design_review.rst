@@ -320,3 +320,80 @@ listed in the table below.
        any tracker retirement since the refusal, which frees the escape
        entry (specification 5.2).
      - spill, pipeline model
+
+5. Review of the top's root clock gate
+======================================
+
+The root clock gate of the top's bands (specification 7.1) changed the
+clocking after RTL freeze, so the change was reviewed against the
+requirements and the specification alone. No case failed under the
+strict reading of the text, but seven cases failed under a reading that
+the text still allowed, or needed something it left unsaid. They are
+listed in the table below with the answer to each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 36 16
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - serious
+     - If the credit release after reset counted as work only while
+       credits were sent, the gate would close before the slices finish
+       their directory clear, and the rise of their ready level, which
+       is no pulse, would never start the release. The router would hold
+       no credits.
+     - The release counts as work from core reset until the last of the
+       16 credits has gone (specification 7.1). The RTL already did so.
+     - core_reset, every run's start
+   * - G2
+     - moderate
+     - If an access began in the cycle in which the register request
+       level is first seen, its first edge would come before the gate
+       opens, and a write would be lost while ``reg_ack`` still rose.
+     - An access starts two cycles after the level is seen, so every
+       edge of it is gated open (specification 7.1).
+     - reg_reset, core_reset
+   * - G3
+     - moderate
+     - The enable flop gathers some 40 same-cycle pulses from both edges
+       of four slices and the mesh port, and the plan gave that path no
+       budget.
+     - Only the pulses reach the flop in their own cycle; each unit's
+       busy flag is registered beside it. The flop stands beside the
+       root gate under the ``clk`` pin. In the routed top its worst path
+       (slice 1's ``mem_req_valid``) has 191 ps of setup slack at SS, and
+       the gate's enable pin 557 ps.
+     - T7, T8
+   * - G4
+     - moderate
+     - The plan did not derive idle power, and about 1,300 ungated flops
+       could keep most of the top's tree running.
+     - The wide boundary data registers load only with their valid, so
+       they stop behind inferred gates; 811 flops stay ungated. Idle
+       standard-cell power is 8.7% of full load.
+     - P3
+   * - G5
+     - minor
+     - A parity error is no valid or credit pulse, so a count could be
+       lost while the gate is shut.
+     - The slice's parity error is one of the pulses that set the enable
+       flop, and its status register is on the ungated clock.
+     - none; a parity error needs a lookup, so the gate is open then
+   * - G6
+     - minor
+     - If the enable flop were cleared by core reset, an idle core reset
+       would stop the clock before the gated registers saw their reset.
+     - The flop has no reset, and core reset sets it.
+     - core_reset
+   * - G7
+     - minor
+     - ``test_mode`` enters through the flop, so in scan capture the gate
+       follows the shifted bit.
+     - Kept. In capture the enable is a scan flop that the pattern sets,
+       and BIST sees ``test_mode`` from the second edge on.
+     - scan flush

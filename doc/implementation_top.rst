@@ -545,22 +545,23 @@ fill cells and the merge of the slices' GDS.
 2.14 Sign-off timing
 --------------------
 
-The routed top passes sign-off's timing and electrical checks in every
-mode (func, shift and bist) at SS, TT and FF, with the slices and the
-spill SRAMs timed by their views. The worst figures are listed below.
+The routed top of run T7 passes sign-off's timing and electrical checks
+in every mode (func, shift and bist) at SS, TT and FF, with the slices
+and the spill SRAMs timed by their views (run T8). The worst figures are
+listed below.
 
 ==========================  ========  =====================================
 Item                        Slack     Path
 ==========================  ========  =====================================
-Setup, func at SS           +78.8 ps  release queue read pointer to parking
-                                      blockers, slice 1
-Output setup, func at SS    +200 ps   memory port register to ``mc_req_data``
-Hold, func at FF            +7.3 ps   BIST write data to the lower SRAM's
+Setup, func at SS           +72.4 ps  refusal record of a window to the
+                                      parking table's released flags,
+                                      slice 0
+Hold, func at SS            +37.1 ps  memory boundary register to a queue
+                                      count
+Hold, func at FF            +7.4 ps   BIST write data to the lower SRAM's
                                       ``wd_in``
-Output hold, func at FF     +61.9 ps  egress response line to
-                                      ``mesh_rsp_out_flit``
-Setup, shift at SS          +253 ps   register port word to the region
-                                      registers
+Setup, shift at SS          +296 ps   register port word to the read
+                                      register
 ==========================  ========  =====================================
 
 The hold figure at the SRAM is an estimate, because the SRAM has a

@@ -199,8 +199,10 @@ The block has 29 scan chains on ``scan_in`` and ``scan_out``. Chains 0 to
 19 belong to the slices (five per slice), chains 20 to 27 hold the top's
 ``clk`` registers and chain 28 its ``reg_clk`` registers, so no chain mixes
 clocks. ``scan_en`` is also the test enable of all clock gates, so all
-gated clocks run during shift. In shift mode the synchronized resets follow
-the reset pins, so the tester controls them directly. The chain order is
+gated clocks run during shift. The reset synchronizers have no scan
+bypass. Every register behind them has a synchronous reset, which the
+scan multiplexer overrides in shift, and the tester releases a reset
+through the synchronizer as in functional use. The chain order is
 set by placement, and the chain lengths and order are delivered with the
 final netlist (see the implementation document).
 
@@ -260,17 +262,18 @@ are handed over with the GDS.
 10. Measured figures
 ====================
 
-The figures below were taken from the routed levels and the
-saturation workload's activity, at TT for power and at peak for IR.
+The figures below were taken from the routed levels (runs S6, T8, F2
+and P3) and the saturation workload's activity, at TT for power and at
+peak for IR.
 
 =====================================  ===============  =================
 Figure                                 Limit            Value
 =====================================  ===============  =================
-SLVT share of cells                    28% at most      2.7% (synthesis)
-Full-load power                        none             61.0 mW, of which
-                                                        21.8 mW cells
-Idle standard-cell power               15% of full      40.6%, missed
+SLVT share of cells                    28% at most      2.4% (routed)
+Full-load power                        none             59.9 mW, of which
+                                                        20.9 mW cells
+Idle standard-cell power               15% of full      8.7%
                                        load at most
-Peak static IR drop, VDD and VSS       2.4% at peak     top 0.35%, slice
-                                                        0.37%
+Peak static IR drop, VDD and VSS       2.4% at peak     top 0.50%, slice
+                                                        0.38%
 =====================================  ===============  =================

@@ -278,18 +278,32 @@ registers are gated by their write enables, and the SRAMs are deselected
 when idle. Every clock gate's test enable is ``scan_en``.
 
 The top's bands run behind a root ``clock_gate`` of their own, whose
-enable also comes from a flop on the ungated clock. Only the registers
-that take a pulse from outside the bands stay on the ungated clock: the
+enable also comes from a flop on the ungated clock. The flop has no
+reset, and core reset is one of the terms that set it, so every gated
+register sees its synchronous reset. Only the registers that take a
+pulse or a level from outside the bands stay on the ungated clock: the
 mesh input registers, the output credit registers, the slice boundary
-registers, the memory completion path to the slices, the core side of
-the register port, the reset registers and the BIST start synchronizer.
-The enable flop is set by any valid or credit pulse that these registers
-take in the same cycle, by a register access seen in the core domain,
-and by work in any unit (a buffered, queued, parked or sent request, an
-output valid, a credit owed, the credit release after reset, or a core
-reset). It stays set for seven cycles after the last of these, so the
-status registers that follow the queues settle before the clock stops.
-``test_mode`` holds the gate open, so BIST runs on a free clock.
+registers, the slice status registers (ready and parity error), the
+memory completion path to the slices, the core side of the register
+port, the reset registers and the BIST start synchronizer, 811 flops in
+all. The enable flop is set by any valid, credit, retire or parity
+pulse that these registers take in the same cycle, by a register
+access level seen in the core domain, and by work in any unit. Work is
+a buffered, queued, parked or sent request, an output valid, a credit
+owed, the credit release from core reset until the last of the 16
+credits has gone, or core reset itself. Each unit registers its busy
+flag beside it, a cycle late, so the flop stays set for seven cycles
+after the last term, which also lets the status registers that follow
+the queues settle before the clock stops. A register access starts two
+cycles after its level is seen, so every edge of it is gated open.
+``test_mode`` holds the gate open, so BIST runs on a free clock; in scan
+capture the enable flop holds the value that the pattern shifted in.
+
+The idle power follows from what keeps its clock. With the bands
+stopped, only the tree above the root gate and the 811 ungated flops
+are clocked in the top, and the slices stop behind their own gates.
+The block was measured at 8.7% of its full-load standard-cell power
+when idle in run P3 (requirement 9 allows 15%).
 
 7.2 Resets
 ----------

@@ -32,4 +32,9 @@ P1      ha_slice    power        see record                                     
 P2      both        power        see record                                                     ``p2_block_power``
 C2      both        CI           see record                                                     ``c2_ci_clean_clone``
 F1      both        own checks   +24 flat   0           +7 FF                                       ``f1_final_own_checks``
+T7      creuse_ha   GDS          +62.5      0           +14.3 FF  70 edges  0      8,723        ``t7_top_root_gate``
+S6      ha_slice    sign-off     +28.6      0           +18.3 FF  0         0      4,555        ``s6_slice_signoff``
+C3      both        CI           see record                                                     ``c3_ci_clean_clone``
+F2      both        own checks   +24 flat   0           +7 FF                                       ``f2_final_own_checks``
+P3      both        power        see record                                                     ``p3_block_power``
 ======  ==========  ===========  =========  ==========  ========  ========  =====  ===========  ===========================
