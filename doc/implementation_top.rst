@@ -467,8 +467,12 @@ hold at the SRAM inputs is padded by repair.
 Hold repair may use the delay cells ``HB1xp67`` to ``HB4xp67``, which
 the platform bars as weak. Before the root gate, hold repair added 5,148
 buffers after the tree without them and 3,840 with them, most of them on
-the scan chains. With the root gate it added 5,068. Where the extra
-1,200 go was not analysed. Every
+the scan chains. With the root gate it added 5,068. In the routed top
+6,070 of the 6,790 hold buffers drive a scan input, since the chains hop
+between the ungated registers and the gated ones around them. Chains
+that ran through each strip's gated flops before its ungated ones took
+630 fewer at the tree, but raised the global-route overflow tenfold, so
+they were not kept (run T7). Every
 constant output port has a tie cell of its own beside its pin (166
 were added), because synthesis ties them all to one net.
 

@@ -274,6 +274,6 @@ Full-load power                        none             59.9 mW, of which
                                                         20.9 mW cells
 Idle standard-cell power               15% of full      8.7%
                                        load at most
-Peak static IR drop, VDD and VSS       2.4% at peak     top 0.50%, slice
+Peak static IR drop, VDD and VSS       2.4% at peak     top 0.53%, slice
                                                         0.38%
 =====================================  ===============  =================

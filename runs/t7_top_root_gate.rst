@@ -51,5 +51,14 @@ carry one track over the reserve, with free tracks. The 62 places that
 the congestion report names lie in the north band's first rows over the
 slices' north pins (y from 190 to 215 um), at its west end over slice 0
 and between x = 150 and 180 um, and ten lie in the west column just
-below. Detailed routing cleared every violation in six passes. The cause
-of the 1,200 extra hold buffers was not analysed.
+below. Detailed routing cleared every violation in six passes.
+
+The hold buffers were traced to their loads in the routed netlist: 6,070
+of the 6,790 drive a scan input (SI), 368 a data input. The chains are
+stitched by location, so they hop between the 811 ungated registers and
+the gated ones around them. One trial stitched each strip through its
+gated flops first and its ungated flops after, in a scratch build from
+the same netlist. It cut the hold buffers at the tree from 5,068 to
+4,437, but the long hops between the two loops raised the edges over
+capacity at global route from 70 to 723 and cost 27 ps of setup
+(+29.7 ps), so the stitching was left as it was.

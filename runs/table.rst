@@ -37,4 +37,5 @@ S6      ha_slice    sign-off     +28.6      0           +18.3 FF  0         0   
 C3      both        CI           see record                                                     ``c3_ci_clean_clone``
 F2      both        own checks   +24 flat   0           +7 FF                                       ``f2_final_own_checks``
 P3      both        power        see record                                                     ``p3_block_power``
+T8      creuse_ha   sign-off     +72.4      0           +7.4 FF   70 edges  0      8,723        ``t8_top_signoff``
 ======  ==========  ===========  =========  ==========  ========  ========  =====  ===========  ===========================

@@ -12,14 +12,19 @@ hardened slice `ha_slice` and 18 SRAMs in all.
 
 ![creuse_ha, routed: four slices in a row, north and south bands, spill SRAMs in the west column](runs/creuse_ha_final.png)
 
-**Status: not signed off.** The slice's last whole sign-off run passed
-every check but coverage, where a run of the slice-level bench failed
-under the coverage build, and the record of its figures. The open items
-are listed below and in `signoff/pending`. The figures come from the layouts built at commit
-`aa6f435` and from the runs named in each row (`runs/table.rst`). Later
-commits changed the benches, the sign-off configuration, the checks and
-one comment in the top's constraints, but not the RTL or the layout
-scripts.
+**Status: not signed off.** The slice's whole sign-off run gives
+SIGNOFF PASS (run S6). The top's whole run gives SIGNOFF OPEN (run T8):
+28 checks pass, and the one that fails is the top's mutants, where the
+bench catches 24 of 30 against a bar of 26. The rule of no overflow at
+global route is also missed at the top. Both are listed below and in
+`signoff/pending`. The figures come from
+the top's layout built from the files of commit `5887c10` and the
+slice's built from those of `a52372b` (its RTL has not changed since,
+and the one shared layout script that did keeps its behaviour for the
+slice), and from the runs named in each row (`runs/table.rst`).
+Later commits changed the slice-level bench's model, one comment of the
+top's constraints, the records and the documents, not the RTL or the
+layout scripts.
 
 ## Targets and results
 
@@ -27,64 +32,60 @@ The customer's targets are compared below with the measured figures.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock | 850 MHz (1.1765 ns) at SS 0.63 V 100 C | setup +28.6 ps slice, +78.8 ps top, +24 ps flat | S4, T6, F1 |
-| Hold at SS and FF | no violation | +18.3 ps slice, +7.3 ps top, +7 ps flat (FF) | S4, T6, F1 |
+| Clock | 850 MHz (1.1765 ns) at SS 0.63 V 100 C | setup +28.6 ps slice, +72.4 ps top, +24 ps flat | S6, T8, F2 |
+| Hold at SS and FF | no violation | +18.3 ps slice, +7.4 ps top, +7 ps flat (FF) | S6, T8, F2 |
 | Throughput | one request per cycle at a 95-cycle round trip | 1.0000 requests per cycle | bench `workload` |
 | Latency | at most 12 cycles | 11 cycles | bench `latency` |
-| Cells | about 111,000 | 156,493 routed (4 x 26,972 slice, 48,587 top) | F1 |
+| Cells | about 111,000 | 160,186 routed (4 x 26,972 slice, 52,298 top) | F2 |
 | Request trackers | 16 to 32 | 32 | S1 |
-| SRAMs | 18 | 18 | S3, T5 |
-| SLVT share | at most 28% | 1.6% slice, 2.7% block at synthesis | S3, `check-slvt` |
-| Idle cell power | at most 15% of full load | slice 7.5%, block 40.6% (missed) | P1, P2 |
-| Static IR drop at peak | top 1.7%, slice 0.7% | top 0.35%, slice 0.37% | S5, T6 |
-| Outline | 1.2:1, channels at most 12 um | 303.91 x 253.26 um (1.200:1), 11.02 um | T5 |
-| Starting utilization | 53% | 51.6% over the core | `check-targets` |
-| Layers | slice M1 to M6, top M1 to M7, M8 and M9 power | as required | S3, T5 |
-| Global-route overflow | none | slice 0, top 24 edges (detailed routing clean) | T5 |
-| DRC, LVS | clean | slice and top clean | S5, T6 |
-| Scan | chains of at most 1,600 flops, flushed | 29 chains, longest 1,554, all flushed on the final netlists | F1 |
-| BIST | passes on the final netlists | slice 2,566 and top 2,569 cycles, no fail | F1 |
-| Mutants | 26 of 30, 14 of 20 | slice 26 and 19, top 25 and 19 | S5, V1 |
-| Coverage | 90% of lines and branches | 99.75% and 99.0% | bench |
+| SRAMs | 18 | 18 | S6, T8 |
+| SLVT share | at most 28% | 2.4% of the routed block | F2 |
+| Idle cell power | at most 15% of full load | block 8.7% (1.813 of 20.884 mW), slice 7.8% | P3 |
+| Static IR drop at peak | top 1.7%, slice 0.7% | top 0.53%, slice 0.38% | S6, T8 |
+| Outline | 1.2:1, channels at most 12 um | 303.91 x 253.26 um (1.200:1), 11.02 um | T7, F2 |
+| Starting utilization | 53% | 51.8% over the core | F2 |
+| Layers | slice M1 to M6, top M1 to M7, M8 and M9 power | as required | S6, T8 |
+| Global-route overflow | none | slice 0, top 70 edges (detailed routing clean) | T7 |
+| DRC, LVS | clean | slice and top clean | S6, T8 |
+| Scan | chains of at most 1,600 flops, flushed | 29 chains, longest 1,555, all flushed on the final netlists | F2 |
+| BIST | passes on the final netlists | slice 2,566 and top 2,569 cycles, no fail | F2 |
+| Mutants | 26 of 30, 14 of 20 | slice 26 and 19, top 24 and 19 | S6, T8 |
+| Coverage | 90% of lines and branches | top 99.76% and 99.15%, slice 99.71% and 99.29% | T8, S6 |
 
 ## What is closed and what is open
 
 Closed: the RTL of both levels with a self-checking testbench of twelve
 runs and a slice-level bench, two protocol models, constraints for the
 `func`, `shift` and `bist` modes, both levels routed to GDS with scan
-chains, clock gates and a bump-fed grid, and the sign-off's timing,
-electrical, clock, power, IR, DRC, LVS, equivalence and gate-level checks of
-both levels in every mode and corner. The project's own checks pass on
-the final netlists: the four-state reset run, the scan flush through
-all 29 chains, BIST, flat timing across the hierarchy, SLVT share and
-the floorplan targets.
+chains, clock gates (a root gate in each slice and one for the top's
+bands) and a bump-fed grid, the slice's whole sign-off, and the top's
+timing, electrical, clock, crossing, power, IR, DRC, LVS, equivalence
+and gate-level checks in every mode and corner. The project's own
+checks pass on the final netlists: the four-state reset run, the scan
+flush through all 29 chains, BIST, flat timing across the hierarchy,
+SLVT share, idle against full-load power, and the floorplan targets.
 
 Open, each with its figure in `signoff/pending`:
 
-- idle power: the block idles at 40.6% of full load against 15%,
-  because the top's flops keep their clock while the mesh is quiet; the
-  slices alone idle at 7.5% (runs P1, P2);
-- the reset crossing of the top, which the sign-off's search finds
-  through the shift bypass after each reset synchronizer (run T6);
-- the top's mutants, 25 of 30 against 26, whose five survivors change
-  nothing at the ports (run V1);
-- 24 gcell edges over capacity at the top's global route, which
-  detailed routing clears (run T5);
-- one run of the slice-level bench that fails under the coverage
-  build's seed, with the fault not yet placed in the model or the
-  slice.
-
-The fixes for the first two are RTL changes (a root clock gate for the
-top's bands, and a reset synchronizer without the bypass) and need the
-top laid out again. Where the whole sign-off of a level had not
-finished when these figures were taken, the table names the partial
-runs that measured each figure.
+- the top's mutants, 24 of 30 against 26. The six survivors change
+  nothing at the ports in any legal test: one hides behind the other
+  slices and a status mask, one moves a free flag by a cycle in a case
+  that never occurs, one needs 2^26 parity events, one captures an
+  already stable value, one only keeps a slice's clock gate open, and
+  one drops a wake term that matters only while the gate is open anyway
+  (run T8);
+- 70 gcell edges over the reserve at the top's global route, each one
+  track over with free tracks left, which detailed routing clears
+  (run T7).
 
 ## RTL freeze and outline
 
 The RTL is frozen at commit `3442329`. After it, an RTL change needs a
 reason from a report, a review or a failing test, written in its commit
-message, and CI runs coverage as well as mutants. The measured outlines,
+message, and CI runs coverage as well as mutants. Two such changes were
+made to the top: reset synchronizers without the scan bypass (commit
+`1b15eec`, for the crossing check of run T6) and the root clock gate of
+the bands (commit `5887c10`, for the idle power of run P2). The measured outlines,
 to join the limits, are listed below.
 
 | Level | Die | Core |
