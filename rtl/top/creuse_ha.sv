@@ -166,8 +166,8 @@ module creuse_ha
   end
 
   // Pulses that the ungated input and boundary registers take this cycle.
-  // They reach only the enable flop, through as few gates as possible,
-  // because they come from the far slices late in the cycle.
+  // They reach only the enable and tail flops, through as few gates as
+  // possible, because they come from the far slices late in the cycle.
   assign band_wake = mesh_req_in_valid || mesh_rsp_in_valid || mesh_fwd_out_credit || mesh_rsp_out_credit ||
                      (slice_verdict_valid != '0) || (slice_req_credit != '0) || (slice_retired != '0) ||
                      (slice_fwd_valid != '0) || (slice_rsp_valid != '0) || (slice_mem_req_valid != '0) ||

@@ -22,9 +22,9 @@ the top's layout built from the files of commit `5887c10` and the
 slice's built from those of `a52372b` (its RTL has not changed since,
 and the one shared layout script that did keeps its behaviour for the
 slice), and from the runs named in each row (`runs/table.rst`).
-Later commits changed the slice-level bench's model, one comment of the
-top's constraints, the records and the documents, not the RTL or the
-layout scripts.
+Later commits changed the slice-level bench's model, one comment each
+in the top's constraints and RTL, the records and the documents, not
+the logic or the layout scripts.
 
 ## Targets and results
 
