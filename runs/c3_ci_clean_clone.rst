@@ -10,7 +10,9 @@ The repository at commit ``3f4dcb9`` was cloned into an empty folder
 beside the working copy and ``.ci/run`` was run there with an empty
 home folder and no build folder, as in run C2. It ended after 35
 minutes, with other sign-off runs on the machine, and no step reported
-an error. The exit status itself was not captured.
+an error; its exit status was not captured. A second clone, at commit
+``8bb5965`` (records and documents changed since), ran the same way and
+exited with status 0 after 2,110 s.
 
 Some lines of its log::
 
