@@ -17,14 +17,14 @@ SIGNOFF PASS (run S6). The top's whole run gives SIGNOFF OPEN (run T8):
 28 checks pass, and the one that fails is the top's mutants, where the
 bench catches 24 of 30 against a bar of 26. The rule of no overflow at
 global route is also missed at the top. Both are listed below and in
-`signoff/pending`. The figures come from
-the top's layout built from the files of commit `5887c10` and the
-slice's built from those of `a52372b` (its RTL has not changed since,
-and the one shared layout script that did keeps its behaviour for the
-slice), and from the runs named in each row (`runs/table.rst`).
-Later commits changed the slice-level bench's model, one comment each
-in the top's constraints and RTL, the records and the documents, not
-the logic or the layout scripts.
+`signoff/pending`. The figures come from the top's layout built from
+the files of commit `5887c10` and the slice's built from those of
+`a52372b` (its RTL has not changed since, and the one shared layout
+script that did keeps its behaviour for the slice), and from the runs
+named in each row (`runs/table.rst`). Later commits changed the
+slice-level bench's model, one comment each in the top's constraints
+and RTL, the records and the documents, not the logic or the layout
+scripts.
 
 ## Targets and results
 
@@ -85,8 +85,8 @@ reason from a report, a review or a failing test, written in its commit
 message, and CI runs coverage as well as mutants. Two such changes were
 made to the top: reset synchronizers without the scan bypass (commit
 `1b15eec`, for the crossing check of run T6) and the root clock gate of
-the bands (commit `5887c10`, for the idle power of run P2). The measured outlines,
-to join the limits, are listed below.
+the bands (commit `5887c10`, for the idle power of run P2). The measured
+outlines, to join the limits, are listed below.
 
 | Level | Die | Core |
 |---|---|---|
