@@ -44,10 +44,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ---------------------------------------------------------------------
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
 
-# Rails and M5/M6 straps for the top's own cells in the bands and column
+# Rails and M5/M6 straps for the top's own cells in the bands and column.
+# The M5 pairs stand 10.8 um apart, twice the M6 pitch, because their via
+# stacks down to the rails cut the M4 tracks, and at 5.4 um the bands'
+# busiest columns ended global routing over capacity. The drop leaves
+# enough of the top's share.
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # M7 over the whole core, down onto the slices' M6 strap pins and the
