@@ -55,8 +55,8 @@ Port                   Dir   Width  Description
 ``reg_write``          in    1      1 for a write
 ``reg_addr``           in    12     byte address, bits 1:0 ignored
 ``reg_wdata``          in    32     write data
-``reg_rdata``          out   32     read data, valid while ``reg_ack`` is high
-``reg_err``            out   1      access error, valid while ``reg_ack`` is high
+``reg_rdata``          out   32     read data of the last access
+``reg_err``            out   1      access error of the last access
 ``scan_en``            in    1      scan shift enable
 ``test_mode``          in    1      test mode
 ``scan_in``            in    29     scan chain inputs
@@ -198,7 +198,11 @@ The host then lowers ``reg_req``, and the block lowers ``reg_ack``. The next
 access may start once ``reg_ack`` is low. An access takes about ten
 ``reg_clk`` cycles.
 
-``reg_rdata`` is zero for a write and for an access with an error.
+``reg_rdata`` and ``reg_err`` take an access's result in the ``reg_clk``
+cycle before ``reg_ack`` rises and hold it until the next access's result
+is taken. They change at no other time, except that the register-port
+reset clears them. ``reg_rdata`` is zero for a write and for an access
+with an error.
 ``reg_err`` is set for an address that is not in the map, for a write to a
 read-only register, and for a write to a locked register. A write with an
 error changes nothing.
@@ -396,7 +400,11 @@ Memory BIST starts on a rising edge of ``bist_start`` or a write of
 runs March C- on all 18 SRAMs at speed, clears ``READY``, and takes about
 2,600 cycles. ``bist_done`` then rises and stays high, with ``bist_fail``,
 until the next start or core reset. The directory and the spill store are
-overwritten, so a core reset must follow before functional traffic.
+overwritten, so a core reset must follow before functional traffic. Until
+that reset no request that a region permits is served. Such a request
+waits without any forward, memory request or response, and the core reset
+drops it. Whether a denied request sent in that time is answered is left
+open.
 
 The chains are listed below. Scan chains hold their flops in order of
 placement, so their order is given by the layout.

@@ -82,12 +82,14 @@ core_reset      ``rst_n`` in mid-traffic with a register access  L2, L5, R4,
                 in flight, quiet ports during reset, credits     interface 7.1
                 after the directory clear, a request with the
                 first credit
-reg_reset       ``reg_rst_n`` in mid-access, a write whole or    R5, interface 7.2
-                absent, core traffic undisturbed, an access in
-                the first cycle after release
+reg_reset       ``reg_rst_n`` in mid-access, a write whole or    R5, interface 5.1,
+                absent, core traffic undisturbed, an access in   7.2
+                the first cycle after release, a reset between
+                an access with ``reg_err`` and one without
 bist            start by pin and by register, no start in func,  requirement 3, L4,
-                all 18 SRAMs, a fault planted in one SRAM model  R5
-                and its ``BIST_FAIL_MAP`` bit, core reset after
+                all 18 SRAMs, a fault planted in one SRAM model  R5, interface 8
+                and its ``BIST_FAIL_MAP`` bit, permitted
+                requests held until the following core reset
 latency         single requests after an idle phase, one of      requirement 10, B4
                 each first message, ``FIGURE latency_cycles``
 workload        saturation with every lookup hitting a Shared    throughput,
@@ -97,6 +99,16 @@ random          constrained random opcodes, agents, lines in a   L1, R1, interfa
                 few sets, delays, and permission writes during   6.5
                 traffic, seeded from the run's argument
 ==============  ===============================================  ===================
+
+In every run the register host checks that ``reg_rdata`` and ``reg_err``
+change only in the ``reg_clk`` cycle before ``reg_ack`` rises, and that a
+register-port reset clears them by the fourth rising edge of ``reg_clk``
+after ``reg_rst_n`` falls and holds them at zero until the next result.
+reg_reset places such a reset between an access with an error and one
+without, so a stale ``reg_err`` would fail it. After its BIST runs, bist
+sends eight permitted requests, two to each slice, and fails on any
+forward, memory request or response in the 1,000 cycles before the core
+reset that drops them.
 
 Each counterexample of the protocol models becomes a directed case in
 collide, spill or random, kept with the test inputs that the project writes.

@@ -1171,6 +1171,19 @@ module creuse_ha_tb;
       previous = value;
       u_host.check_register(REG_CONTROL, {27'd0, HOME_NODE});
     end
+
+    // A reset between an access with an error and one without, so a stale reg_err would show
+    u_host.read_register(12'h020, value, 1'b1);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    repeat (3) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    u_host.check_register(REG_ID, ID_VALUE);
+
+    // Errors and clean accesses in turn
+    u_host.write_register(REG_ID, 32'h1, 1'b1);
+    u_host.check_register(REG_CONTROL, {27'd0, HOME_NODE});
+    u_host.read_register(12'h0FC, value, 1'b1);
     u_host.write_register(region_base_address(7), 32'h0000_0777);
     u_host.check_register(region_base_address(7), 32'h0000_0777);
     random_stop = 1'b1;
@@ -1196,6 +1209,42 @@ module creuse_ha_tb;
       end
     end
     fail("bist_done does not rise");
+  endtask
+
+  // Eight requests that region 0 permits, two per slice, on the credits the agents hold
+  task automatic hold_after_bist(input int cycles);
+    logic [3:0]  opcodes[5] = '{MESH_READ_SHARED, MESH_READ_UNIQUE, MESH_CLEAN_UNIQUE, MESH_WRITE_BACK, MESH_EVICT};
+    int unsigned per_slice[4] = '{0, 0, 0, 0};
+    int unsigned sent = 0;
+    int unsigned quiet = 0;
+    if (u_mesh.request_credits < 8) begin
+      fail($sformatf("bench: %0d request credits held after BIST, expected 8", u_mesh.request_credits));
+    end
+    for (int unsigned index = 740; sent < 8; index++) begin
+      logic [LINE_BITS-1:0] line = block_line(index);
+      if (per_slice[home_slice(line)] < 2) begin
+        void'(u_mesh.issue(5'(sent), opcodes[sent % 5], line));
+        per_slice[home_slice(line)]++;
+        sent++;
+      end
+    end
+
+    // Watch the ports from the first flit to the given count of cycles after the last one
+    for (int i = 0; quiet < cycles; i++) begin
+      @(posedge clk);
+      if (mesh_fwd_out_valid === 1'b1 || mesh_rsp_out_valid === 1'b1 || mc_req_valid === 1'b1) begin
+        fail($sformatf("%s for a request held after BIST, before the core reset",
+                       mesh_fwd_out_valid === 1'b1 ? "forward" : mesh_rsp_out_valid === 1'b1 ? "response" :
+                       "memory request"));
+        return;
+      end
+      if (u_mesh.queued() == 0 && mesh_req_in_valid !== 1'b1) begin
+        quiet++;
+      end else if (i > 200) begin
+        fail($sformatf("bench: %0d requests after BIST not sent", u_mesh.queued()));
+        return;
+      end
+    end
   endtask
 
   task automatic run_bist();
@@ -1239,13 +1288,17 @@ module creuse_ha_tb;
     end
     u_host.check_register(REG_STATUS, 32'h04, 32'h0F);
 
-    // Core reset, then functional traffic again
+    // Requests held until the core reset drops them, then functional traffic again
     @(negedge clk);
     test_mode = 1'b0;
+    hold_after_bist(1000);
     core_reset(20);
     wait_cycles(4);
     if (bist_done !== 1'b0) begin
       fail("bist_done stays high after a core reset");
+    end
+    if (u_mesh.outstanding() != 0 || u_model.outstanding() != 0 || u_memory.outstanding() != 0) begin
+      fail("bench: requests held after BIST outlive the core reset");
     end
     wait_ready();
     wait_credits();

@@ -136,6 +136,15 @@ package tb_pkg;
     return {index[29:0], BLOCK_SELECT};
   endfunction
 
+  // Home slice, the XOR fold of address bits 39:10 into two bits
+  function automatic logic [1:0] home_slice(input logic [LINE_BITS-1:0] line);
+    logic [1:0] slice = '0;
+    for (int position = 4; position < LINE_BITS; position += 2) begin
+      slice ^= line[position +: 2];
+    end
+    return slice;
+  endfunction
+
   function automatic string request_name(input logic [3:0] opcode);
     case (opcode)
       MESH_READ_SHARED:  return "ReadShared";

@@ -29,7 +29,7 @@ module tb_reg_host
   bit          previous_req    = 1'b0;
   bit          previous_ack    = 1'b0;
   logic [31:0] previous_rdata  = '0;
-  bit          previous_err    = 1'b0;
+  logic        previous_err    = 1'b0;
 
   initial begin
     reg_req   = 1'b0;
@@ -166,8 +166,46 @@ module tb_reg_host
   // ------------------------------------------------------------------
   // Handshake monitor
   // ------------------------------------------------------------------
+
+  // A sample at a rising edge holds what the block set at the edge before. A result taken
+  // at edge n therefore shows at sample n+1 with reg_ack low, and reg_ack shows high at n+2.
+  localparam int CLEAR_EDGES       = 3;
+  localparam int FIRST_CLEAR_EDGES = 6;
+
+  bit          settled      = 1'b0;
+  bit          result_taken = 1'b0;
+  int unsigned clear_age    = 0;
+
   always @(posedge reg_clk) begin
-    if (reg_rst_n !== 1'b1) begin
+    bit in_reset;
+    bit changed;
+    bit cleared;
+    bit lagging;
+    in_reset = reg_rst_n !== 1'b1;
+    changed  = reg_rdata !== previous_rdata || reg_err !== previous_err;
+    cleared  = reg_rdata === 32'd0 && reg_err === 1'b0;
+    lagging  = 1'b0;
+
+    // The reset synchronizer lets the port run on for an edge or two after reg_rst_n falls,
+    // so a result may still be taken then. From the last edge of this allowance, counted on
+    // past the release, the result must read zero.
+    if (in_reset && reset_cycles == 0) begin
+      clear_age <= 1;
+      lagging = 1'b1;
+    end else if (clear_age >= (settled ? CLEAR_EDGES : FIRST_CLEAR_EDGES)) begin
+      clear_age <= 0;
+      settled   <= 1'b1;
+      lagging   = 1'b1;
+      if (!cleared) begin
+        fail($sformatf("register port: reg_rdata 0x%08h and reg_err %b not cleared by reg_rst_n",
+                       reg_rdata, reg_err));
+      end
+    end else if (clear_age > 0) begin
+      clear_age <= clear_age + 1;
+      lagging = 1'b1;
+    end
+
+    if (in_reset) begin
       reset_cycles <= reset_cycles + 1;
       if (reset_cycles >= (was_running ? 3 : 6) && reg_ack !== 1'b0) begin
         fail("register port: reg_ack is not low in reset");
@@ -178,19 +216,32 @@ module tb_reg_host
       if (previous_ack && previous_req && reg_req && reg_ack !== 1'b1) begin
         fail("register port: reg_ack fell while reg_req is high");
       end
-      if (previous_ack && reg_ack === 1'b1) begin
-        if (reg_rdata !== previous_rdata || reg_err !== previous_err) begin
-          fail("register port: reg_rdata or reg_err changed while reg_ack is high");
-        end
-      end
       if (!previous_req && !reg_req && !previous_ack && reg_ack === 1'b1) begin
         fail("register port: reg_ack rose without a request");
       end
+      if (result_taken && reg_ack !== 1'b1) begin
+        fail("register port: reg_ack does not rise in the cycle after reg_rdata or reg_err changed");
+      end
     end
+
+    // Result changes
+    result_taken <= 1'b0;
+    if (changed && settled) begin
+      if (reg_ack === 1'b1 && !(lagging && cleared)) begin
+        fail($sformatf("register port: reg_rdata or reg_err changed while reg_ack is high, 0x%08h %b to 0x%08h %b",
+                       previous_rdata, previous_err, reg_rdata, reg_err));
+      end else if (in_reset && !lagging) begin
+        fail($sformatf("register port: reg_rdata or reg_err changed in reset, 0x%08h %b to 0x%08h %b",
+                       previous_rdata, previous_err, reg_rdata, reg_err));
+      end else if (!lagging) begin
+        result_taken <= 1'b1;
+      end
+    end
+
     previous_req   <= reg_req;
     previous_ack   <= (reg_ack === 1'b1);
     previous_rdata <= reg_rdata;
-    previous_err   <= (reg_err === 1'b1);
+    previous_err   <= reg_err;
   end
 
 endmodule
