@@ -20,22 +20,22 @@ the top runs in a band. M8 and M9 carry the supply only.
 
 The figures below come from the synthesis and the legal placement of
 the last run (run 14 in section 2.10), and from the routed layout (run
-T7). Slices and SRAMs are counted apart.
+T9). Slices and SRAMs are counted apart.
 
 ==================================  ===========  ===========  ===========
 Figure                              Synthesis    Placement    Routed
 ==================================  ===========  ===========  ===========
-Top cells (taps and fill excluded)  38,265       45,078       52,298
+Top cells (taps and fill excluded)  38,265       44,847       51,878
 Flops                               12,527       12,527       12,527
 Clock gates                         704          704          704
-Standard-cell area                  n/a          8,239 um2    8,723 um2
+Standard-cell area                  n/a          8,203 um2    8,732 um2
 ==================================  ===========  ===========  ===========
 
 The limit for the top's netlist is 45,000 logic cells, 1.5 times the
 planned 30,000, so about 6,700 cells (15%) remain. The registers added
 for timing (section 2.8) account for about 1,400 flops of the 12,527.
-The routed count adds the clock tree (1,024 buffers on both clocks),
-6,790 hold buffers and delay cells, and one tie cell for each
+The routed count adds the clock tree (1,118 buffers on both clocks),
+6,608 hold buffers and delay cells, and one tie cell for each
 constant output.
 
 2.2 Outline
@@ -210,7 +210,7 @@ Layer  Width um  Pitch um  Pair gap   Use
 =====  ========  ========  =========  ======================================
 M1     0.018     0.54      rails      cell rows
 M2     0.018     0.54      rails      cell rows
-M5     0.12      5.4       0.072      bands and column, over the SRAMs
+M5     0.12      10.8      0.072      bands and column, over the SRAMs
 M6     0.288     5.4       0.096      bands and column
 M7     0.544     5.4       2.156      whole core, onto the slices' M6
 M8     2.0       6.25      1.125      whole die, VDD first
@@ -218,13 +218,18 @@ M9     2.0       6.25      1.125      whole die, VDD first, bump feeds
 =====  ========  ========  =========  ======================================
 
 Vias above M6 use a cut pitch of 0.078 um (M6 to M7 and M7 to M8) and
-0.114 um (M8 to M9), to keep the deck's cut spacing.
+0.114 um (M8 to M9), to keep the deck's cut spacing. The M5 pairs stand
+twice as far apart as the M6 pairs, because each one's via stacks down
+to the rails cut the M4 tracks of the bands (section 2.12).
 
-Both rails pass the connectivity check. A static analysis with the bumps
-as sources, the top's cells alone at the default activity and M8 and M9
-at 0.4 ohm a square, gives 1.59% on VDD and 1.55% on VSS, against the
-top's share of 1.7%. This is an estimate, because the slices draw no
-current in it and sign-off uses the workload's activity.
+Both rails pass the connectivity check. The flow's own static analysis,
+with the bumps as sources, the top's cells alone at the default activity
+and the extraction rules' resistance on M8 and M9, gives 1.60% on VDD and
+1.65% on VSS against the top's share of 1.7%. This is an estimate,
+because the slices draw no current in it and the activity is not the
+workload's. Sign-off, at the saturation workload's power with the slices
+and SRAMs counted, reads 0.68% on VDD and 0.72% on VSS (run T9; 0.53%
+with the M5 pairs at 5.4 um).
 
 2.6 Constraints
 ---------------
@@ -508,17 +513,46 @@ The same at a placement density of 0.55                45
 
 The fourth row was the layout before the root gate. Its 24 edges each
 carried one track over the reserve and none over the tracks. The layout
-with the root gate (run T7) ends global routing with 70 such edges, each
-one track over the reserve with free tracks left, and detailed routing
-cleared every violation in six passes (4,601, 958, 337, 91, 48, then 0).
-No antenna violation was found after global or detailed routing. Note
-that the layout therefore does not meet the rule of no overflow at
-global route.
+with the root gate (run T7) ended global routing with 70 such edges, in
+the same two places: slice 0's north-west corner, where the SRAM wiring
+turns east across the M5 straps at 23.9 um and 45.5 um, and the steering
+tables above the west end of slice 2. The changes tried on it are listed
+below, each from the same netlist and judged at global route, with the
+setup slack there at SS.
+
+=====================================================  ==========  ==========
+Change                                                 Edges over  Setup, ps
+=====================================================  ==========  ==========
+Run T7 as built                                        70          +57.5
+Placement density 0.52                                 61          +16.3
+The same, with the clock rule on tree roots only       2,258       +36.1
+M5 and M6 pairs of the bands at 10.8 um                40          +36.0
+M5 pairs at 10.8 um                                    33          +62.4
+M5 pairs at 10.8 um, full route after repair           19          +62.4
+M5 pairs at 10.8 um moved 5.4 um east, full route      33          +15.1
+=====================================================  ==========  ==========
+
+A lower density spread the cells but not the wiring, and it cost 40 ps.
+The clock rule on the roots alone doubled the clock-tree wiring on M7.
+Halving the M5 pairs halved the via stacks that cut the M4 tracks, and
+the M6 pairs, which cut no M4 track, were better left at 5.4 um. The
+repairs after the first route add about 1,700 hold buffers, and the
+flow's incremental routes around them stopped after three passes with
+14 to 18 more edges over than a full route of the repaired netlist
+leaves, so the detailed router now takes its guides from a full route.
+
+The layout kept (run T9) ends global routing with 19 edges over the
+reserve, each one track over with free tracks left, at x = 23.4, 45.0
+and 169.3 to 174.4 um in the first 20 um of the north band. Detailed
+routing cleared every violation in five passes (4,024, 925, 286, 93,
+56, 1, then 0). No antenna violation was found after global or detailed
+routing. Note that the layout therefore still does not meet the rule of
+no overflow at global route.
 
 2.13 Results by stage
 ---------------------
 
-Each stage of run T7 was timed at SS and FF with the slices' views of
+Each stage of run T9 was timed at SS and FF with the slices' views of
 that corner and the constraints as sign-off reads them. Placement and the
 tree are timed on estimates, global routing on its routes, and the
 routed stages on extraction. Slack is in ps.
@@ -526,20 +560,20 @@ routed stages on extraction. Slack is in ps.
 =================  =========  =========  =========  =========
 Figure             Tree       Global     Detailed   Final
 =================  =========  =========  =========  =========
-Setup WNS, SS      +46.7      +57.1      +62.8      +62.5
-Setup WNS, FF      +303.1     +308.8     +319.1     +319.0
+Setup WNS, SS      +12.7      +59.0      +64.9      +64.4
+Setup WNS, FF      +302.7     +298.6     +306.7     +306.5
 Setup TNS          0          0          0          0
-Hold WNS, SS       +22.0      +36.3      +39.0      +39.0
-Hold WNS, FF       +16.9      +17.7      +14.3      +14.3
+Hold WNS, SS       +29.0      +44.5      +47.2      +47.2
+Hold WNS, FF       +18.2      +13.8      +16.5      +16.4
 Hold TNS           0          0          0          0
-Top mean, SS       346        345        345        345
-Slice registers    323 to     324 to     324 to     324 to
-at SS              360        362        361        361
-Edges over         n/a        70         n/a        n/a
+Top mean, SS       370        369        371        371
+Slice registers    345 to     345 to     346 to     346 to
+at SS              387        388        391        391
+Edges over         n/a        19         n/a        n/a
 DRC violations     n/a        n/a        0          0
 Antenna faults     n/a        0          0          0
-Top cells          49,451     52,298     52,298     52,298
-Row utilization    39.7%      41.0%      41.0%      41.0%
+Top cells          49,257     51,878     51,878     51,878
+Row utilization    39.8%      41.1%      41.1%      41.1%
 =================  =========  =========  =========  =========
 
 Row utilization counts the standard cells over the rows, which stop

@@ -38,4 +38,5 @@ C3      both        CI           see record                                     
 F2      both        own checks   +24 flat   0           +7 FF                                       ``f2_final_own_checks``
 P3      both        power        see record                                                     ``p3_block_power``
 T8      creuse_ha   sign-off     +72.4      0           +7.4 FF   70 edges  0      8,723        ``t8_top_signoff``
+T9      creuse_ha   GDS          +64.4      0           +16.4 FF  19 edges  0      8,732        ``t9_top_grid_route``
 ======  ==========  ===========  =========  ==========  ========  ========  =====  ===========  ===========================
