@@ -38,8 +38,12 @@ placement to GDS with them::
     [INFO ANT-0002] Found 0 net violations.
 
 The sign-off command's layout and timing groups were then run on it
-(``--only layout,timing``). All passed, and the drop rose from 0.53% to
-0.68% on VDD and 0.72% on VSS, against the top's share of 1.7%.
+(``--only layout,timing``). All 14 passed. The drop rose from 0.53% to
+0.68% on VDD and 0.72% on VSS, against the top's share of 1.7%, and the
+worst slacks moved to +75.8 ps for setup and +13.7 ps for hold::
+
+    figures: ... power_mw=60.108 period_ns=1.1765 setup_slack_ns=0.075798 hold_slack_ns=0.013709
+    SIGNOFF PARTIAL creuse_ha (not signed off): 14 passed; not applicable: antenna; ...
 
 ==========================  ==========  ==========
 Figure                      T7          T9
@@ -51,6 +55,8 @@ Hold buffers, routed        6,790       6,608
 Setup WNS, SS (flow)        +62.5 ps    +64.4 ps
 Hold WNS, FF (flow)         +14.3 ps    +16.4 ps
 IR drop, VDD / VSS          0.53%       0.68% / 0.72%
+Setup, sign-off             +72.4 ps    +75.8 ps
+Hold, sign-off              +7.4 ps     +13.7 ps
 ==========================  ==========  ==========
 
 Not met: the rule of no overflow at global route. The 19 edges are in
