@@ -87,9 +87,9 @@ reg_reset       ``reg_rst_n`` in mid-access, a write whole or    R5, interface 5
                 the first cycle after release, a reset between
                 an access with ``reg_err`` and one without
 bist            start by pin and by register, no start in func,  requirement 3, L4,
-                all 18 SRAMs, a fault planted in one SRAM model  R5, interface 8
-                and its ``BIST_FAIL_MAP`` bit, permitted
-                requests held until the following core reset
+                all 18 SRAMs with ``bist_fail`` low and          R5, interface 8
+                ``BIST_FAIL_MAP`` clear, permitted requests
+                held until the following core reset
 latency         single requests after an idle phase, one of      requirement 10, B4
                 each first message, ``FIGURE latency_cycles``
 workload        saturation with every lookup hitting a Shared    throughput,
@@ -109,6 +109,11 @@ without, so a stale ``reg_err`` would fail it. After its BIST runs, bist
 sends eight permitted requests, two to each slice, and fails on any
 forward, memory request or response in the 1,000 cycles before the core
 reset that drops them.
+
+No run plants a fault in an SRAM model, so the bench would pass a BIST
+that never compares what it reads. The BIST script of section 7 plants a
+stuck bit on the final netlists. Two mutants of the slice's BIST that
+turn its reads into writes survive both benches for this reason.
 
 Each counterexample of the protocol models becomes a directed case in
 collide, spill or random, kept with the test inputs that the project writes.
