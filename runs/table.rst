@@ -40,4 +40,6 @@ P3      both        power        see record                                     
 T8      creuse_ha   sign-off     +72.4      0           +7.4 FF   70 edges  0      8,723        ``t8_top_signoff``
 T9      creuse_ha   GDS          +64.4      0           +16.4 FF  19 edges  0      8,732        ``t9_top_grid_route``
 S7      ha_slice    sign-off     +28.6      0           +18.3 FF  0         0      4,555        ``s7_slice_signoff``
+F3      both        own checks   +24 flat   0           +14 FF                                      ``f3_final_own_checks``
+P4      both        power        see record                                                     ``p4_block_power``
 ======  ==========  ===========  =========  ==========  ========  ========  =====  ===========  ===========================
