@@ -258,6 +258,7 @@ own-checks:
 	$(MAKE) check-xprop check-targets check-slvt \
 	  SLVT_SLICE_NETLIST=$(SLICE_RESULTS)/6_final.v SLVT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v
 	$(MAKE) power-windows check-power-ratio
+	$(MAKE) check-ir-maps
 	$(MAKE) netchecks NETCHECKS_STAGE=final
 
 signoff:

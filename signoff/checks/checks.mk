@@ -12,12 +12,13 @@ CHECKS_OPENROAD ?= openroad -exit -no_init
         check-xprop check-xprop-negative \
         check-targets check-targets-negative \
         check-slvt check-slvt-negative \
-        check-power-ratio check-power-ratio-negative power-windows
+        check-power-ratio check-power-ratio-negative power-windows \
+        check-ir-maps check-ir-maps-negative
 
-checks: check-xprop check-targets check-slvt check-power-ratio
+checks: check-xprop check-targets check-slvt check-power-ratio check-ir-maps
 
 checks-negative: check-xprop-negative check-targets-negative check-slvt-negative \
-                 check-power-ratio-negative
+                 check-power-ratio-negative check-ir-maps-negative
 
 # ---------------------------------------------------------------------
 # Four-state run of the top
@@ -161,3 +162,29 @@ check-power-ratio-negative:
 	@grep -q "^FAIL check-power-ratio: .*power_truncated.rpt: no Total row" $(CHECKS_BUILD)/power_bad.log
 	@grep -q "^FAIL check-power-ratio: .*power_no_figures.json: no sequential_power_mw" $(CHECKS_BUILD)/power_bad.log
 	@echo "PASS check-power-ratio-negative: the high idle, the cut report and the missing figures were refused"
+
+# ---------------------------------------------------------------------
+# Drop maps at 1.25 times peak
+# ---------------------------------------------------------------------
+
+# Sign-off's static drop at the workload's peak, scaled by 1.25, since the
+# drop is linear in the current. Each level is held to its share at peak
+# (specification, section 9), and the levels together to 3% a rail.
+IR_MAPS_SLICE ?= $(BUILD)/signoff/ha_slice/ir
+IR_MAPS_TOP   ?= $(BUILD)/signoff/creuse_ha/ir
+IR_MAPS_OUT   := $(CHECKS_BUILD)/ir_maps
+
+check-ir-maps:
+	@$(CHECKS_PYTHON) $(CHECKS_DIR)/ir_maps.py --level ha_slice $(IR_MAPS_SLICE) 0.7 \
+	  --level creuse_ha $(IR_MAPS_TOP) 1.7 --out $(IR_MAPS_OUT)
+
+check-ir-maps-negative:
+	@mkdir -p $(CHECKS_BUILD)
+	@! $(CHECKS_PYTHON) $(CHECKS_DIR)/ir_maps.py --level bad $(CHECK_CASES)/ir_high 1.7 \
+	  --out $(CHECKS_BUILD)/ir_bad > $(CHECKS_BUILD)/ir_bad.log
+	@! $(CHECKS_PYTHON) $(CHECKS_DIR)/ir_maps.py --level bad $(CHECK_CASES)/ir_truncated 1.7 \
+	  --out $(CHECKS_BUILD)/ir_bad >> $(CHECKS_BUILD)/ir_bad.log
+	@cat $(CHECKS_BUILD)/ir_bad.log
+	@grep -q "^FAIL check-ir-maps bad VDD: 3.21% at 1.25 x peak" $(CHECKS_BUILD)/ir_bad.log
+	@grep -q "^FAIL check-ir-maps: .*ir_truncated/VDD.voltage.csv: line 3 cannot be read" $(CHECKS_BUILD)/ir_bad.log
+	@echo "PASS check-ir-maps-negative: the high drop and the cut report were refused"
