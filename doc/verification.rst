@@ -51,8 +51,9 @@ returns completions out of order in the other runs.
 3. Testbench runs
 =================
 
-The bench has eleven runs, named by their ``+test`` argument. Each passes
-when its last line is ``BENCH PASS``. All eleven together take under 40
+The bench has eleven tests, named by their ``+test`` argument, and runs
+random with two seeds, so it makes twelve runs. Each passes when its last
+line is ``BENCH PASS``. All twelve together take under 40
 seconds in the simulator, because the netlist runs and mutants repeat them.
 The runs are listed below with what each covers: a requirement of the
 Creuse-HA requirements, a row of the Creuse-HA design review or a section
@@ -88,8 +89,10 @@ reg_reset       ``reg_rst_n`` in mid-access, a write whole or    R5, interface 5
                 an access with ``reg_err`` and one without
 bist            start by pin and by register, no start in func,  requirement 3, L4,
                 all 18 SRAMs with ``bist_fail`` low and          R5, interface 8
-                ``BIST_FAIL_MAP`` clear, permitted requests
-                held until the following core reset
+                ``BIST_FAIL_MAP`` clear, stuck bits planted in
+                one way and one spill SRAM, a clean run after
+                the failed one, permitted requests held until
+                the following core reset
 latency         single requests after an idle phase, one of      requirement 10, B4
                 each first message, ``FIGURE latency_cycles``
 workload        saturation with every lookup hitting a Shared    throughput,
@@ -110,10 +113,40 @@ sends eight permitted requests, two to each slice, and fails on any
 forward, memory request or response in the 1,000 cycles before the core
 reset that drops them.
 
-No run plants a fault in an SRAM model, so the bench would pass a BIST
-that never compares what it reads. The BIST script of section 7 plants a
-stuck bit on the final netlists. Two mutants of the slice's BIST that
-turn its reads into writes survive both benches for this reason.
+The SRAM models can read one bit as a constant, so that a BIST which
+never compares what it reads fails both benches. Each model file holds a
+fault package ahead of the module (``fakeram_256x64_faults`` and
+``fakeram_256x128_faults``), whose variables are listed below. An
+instance applies the stuck bit on every read when its hierarchical name
+contains the pieces of the pattern in their order. The pieces are parts
+of the name that the RTL and the flattened netlists share, so the
+gate-level runs plant the same fault. The bench sets the variables
+before a BIST start and clears them once the result is checked.
+
+====================  =========================================  =======
+Variable              Meaning                                    Default
+====================  =========================================  =======
+``instance_pattern``  pieces of the instance name, separated by  empty
+                      ``*``, empty for no fault
+``stuck_bit``         bit of the read word that is stuck         -1
+``stuck_value``       value that the bit reads as                0
+``stuck_address``     word that is affected, -1 for every word   -1
+====================  =========================================  =======
+
+After its two clean runs, bist plants a stuck bit in every word of way 1
+of slice 2 (``u_slice2*g_way[1]``, a 1 on bit 37) and of spill SRAM 1
+(``g_ram[1]``, a 0 on bit 90), and starts BIST by the pin. It expects
+``bist_fail`` high with ``bist_done``, ``BIST_DONE`` and ``BIST_FAIL``
+set in ``STATUS``, and ``BIST_FAIL_MAP`` equal to 0x0002_0200 (way 9 and
+spill SRAM 1). The faults are then cleared, and a start by the register
+must lower both pins and end with ``bist_fail`` low. The slice-level
+bench's bist test runs BIST three times and plants a 0 on bit 5 of word
+141 of way 2 in the second run, which must raise bit 2 of the slice's
+``bist_fail`` and hold it with ``bist_done``. The slice raises a way's
+bit as soon as its compare fails, so that bit may rise before
+``bist_done``, while the other ways' bits must stay low throughout. The
+third run must be clean again. The BIST script of section 7 plants its
+own stuck bit in a copy of the way model on the final netlists.
 
 Each counterexample of the protocol models becomes a directed case in
 collide, spill or random, kept with the test inputs that the project writes.

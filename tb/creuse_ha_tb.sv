@@ -1211,6 +1211,29 @@ module creuse_ha_tb;
     fail("bist_done does not rise");
   endtask
 
+  // Stuck bits in slice 2 way 1 (map bit 9) and spill SRAM 1 (map bit 17).
+  // The patterns name the SRAM instances by pieces that the RTL and the
+  // flattened netlists share, so the same run plants them at gate level.
+  localparam logic [31:0] FAULT_MAP = 32'h0002_0200;
+
+  function automatic void plant_faults();
+    fakeram_256x64_faults::stuck_bit         = 37;
+    fakeram_256x64_faults::stuck_value       = 1;
+    fakeram_256x64_faults::stuck_address     = -1;
+    fakeram_256x64_faults::instance_pattern  = "u_slice2*g_way[1]";
+    fakeram_256x128_faults::stuck_bit        = 90;
+    fakeram_256x128_faults::stuck_value      = 0;
+    fakeram_256x128_faults::stuck_address    = -1;
+    fakeram_256x128_faults::instance_pattern = "g_ram[1]";
+  endfunction
+
+  function automatic void clear_faults();
+    fakeram_256x64_faults::instance_pattern  = "";
+    fakeram_256x64_faults::stuck_bit         = -1;
+    fakeram_256x128_faults::instance_pattern = "";
+    fakeram_256x128_faults::stuck_bit        = -1;
+  endfunction
+
   // Eight requests that region 0 permits, two per slice, on the credits the agents hold
   task automatic hold_after_bist(input int cycles);
     logic [3:0]  opcodes[5] = '{MESH_READ_SHARED, MESH_READ_UNIQUE, MESH_CLEAN_UNIQUE, MESH_WRITE_BACK, MESH_EVICT};
@@ -1285,6 +1308,37 @@ module creuse_ha_tb;
     wait_bist_done();
     if (bist_fail !== 1'b0) begin
       fail("bist_fail is set on fault-free memories");
+    end
+    u_host.check_register(REG_STATUS, 32'h04, 32'h0F);
+
+    // Planted faults, started by the pin
+    @(negedge clk);
+    plant_faults();
+    pulse_bist_start();
+    u_host.check_register(REG_STATUS, 32'h02, 32'h07);
+    if (bist_done !== 1'b0) begin
+      fail("bist_done stays high after a new start");
+    end
+    wait_bist_done();
+    if (bist_fail !== 1'b1) begin
+      fail("bist_fail is low with stuck bits in slice 2 way 1 and spill SRAM 1");
+    end
+    u_host.check_register(REG_STATUS, 32'h0C, 32'h0F);
+    u_host.check_register(REG_BIST_FAIL_MAP, FAULT_MAP);
+    if (bist_done !== 1'b1 || bist_fail !== 1'b1) begin
+      fail($sformatf("bist_done %b bist_fail %b after a failed BIST, expected both held high", bist_done, bist_fail));
+    end
+    clear_faults();
+
+    // A clean run after the failed one
+    u_host.write_register(REG_BIST_CONTROL, 32'h1);
+    u_host.check_register(REG_BIST_CONTROL, 32'h0);
+    if (bist_done !== 1'b0 || bist_fail !== 1'b0) begin
+      fail($sformatf("bist_done %b bist_fail %b after a new start, expected both low", bist_done, bist_fail));
+    end
+    wait_bist_done();
+    if (bist_fail !== 1'b0) begin
+      fail("bist_fail is set on fault-free memories after a failed BIST");
     end
     u_host.check_register(REG_STATUS, 32'h04, 32'h0F);
 

@@ -1190,10 +1190,15 @@ module ha_slice_tb;
   // ------------------------------------------------------------------
   // Memory BIST
   // ------------------------------------------------------------------
+  // The second of three runs reads bit 5 of word 141 in way 2 as 0
+  localparam int FAULTY_RUN = 1;
+  localparam int FAULTY_WAY = 2;
+
   task automatic test_bist();
-    bit [33:0] touched [$];
-    int        start;
-    int        stop;
+    bit [33:0]  touched [$];
+    int         start;
+    int         stop;
+    logic [3:0] expected;
 
     if (bist_done) fail("bist_done high before any BIST");
     for (int set = 0; set < SETS; set += 5) begin
@@ -1202,8 +1207,16 @@ module ha_slice_tb;
     end
     drain(8000);
 
-    for (int run = 0; run < 2; run++) begin
+    for (int run = 0; run < 3; run++) begin
       @(negedge clk);
+      expected = '0;
+      if (run == FAULTY_RUN) begin
+        expected = 4'(1 << FAULTY_WAY);
+        fakeram_256x64_faults::stuck_bit        = 5;
+        fakeram_256x64_faults::stuck_value      = 0;
+        fakeram_256x64_faults::stuck_address    = 141;
+        fakeram_256x64_faults::instance_pattern = $sformatf("u_dir_pipe*g_way[%0d]", FAULTY_WAY);
+      end
       checking  = 0;
       test_mode = 1;
       bist_request = 1;
@@ -1213,20 +1226,25 @@ module ha_slice_tb;
       if (bist_done) fail("bist_done stays high after a new start");
       while (!bist_done) begin
         @(negedge clk);
-        if (bist_fail != 0) fail($sformatf("bist_fail %04b before bist_done", bist_fail));
+        if ((bist_fail & ~expected) != 0) fail($sformatf("bist_fail %04b before bist_done", bist_fail));
         if (cycle > stop) begin
           fail("BIST did not finish");
           break;
         end
       end
-      $display("BIST run %0d finished after %0d cycles", run, cycle - start);
+      $display("BIST run %0d finished after %0d cycles with bist_fail %04b", run, cycle - start, bist_fail);
       if (cycle - start < 2560 || cycle - start > 2700) begin
         fail($sformatf("BIST took %0d cycles, March C- on 256 words takes 2560", cycle - start));
       end
       for (int i = 0; i < 50; i++) begin
         @(negedge clk);
-        if (!bist_done || bist_fail != 0) fail($sformatf("after BIST done %0b fail %04b", bist_done, bist_fail));
+        if (!bist_done || bist_fail != expected) begin
+          fail($sformatf("after BIST done %0b fail %04b, expected fail %04b", bist_done, bist_fail, expected));
+        end
       end
+      fakeram_256x64_faults::instance_pattern = "";
+      fakeram_256x64_faults::stuck_bit        = -1;
+      fakeram_256x64_faults::stuck_address    = -1;
     end
 
     test_mode = 0;
