@@ -42,4 +42,5 @@ T9      creuse_ha   GDS          +64.4      0           +16.4 FF  19 edges  0   
 S7      ha_slice    sign-off     +28.6      0           +18.3 FF  0         0      4,555        ``s7_slice_signoff``
 F3      both        own checks   +24 flat   0           +14 FF                                      ``f3_final_own_checks``
 P4      both        power        see record                                                     ``p4_block_power``
+S8      ha_slice    sign-off     +28.6      0           +18.3 FF  0         0      4,555        ``s8_slice_signoff``
 ======  ==========  ===========  =========  ==========  ========  ========  =====  ===========  ===========================
