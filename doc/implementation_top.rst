@@ -390,7 +390,8 @@ Run  Change                                                 Synth   Placed  WNS 
 11   verdict class looked up a cycle ahead                  37,344  43,245  +19.3     0         11.3
 12   rows kept free above the slices' north pins, less      37,344  43,357  -10.7     -0.01     11.0
      global routing reserve on M6 and M7
-13   root clock gate of the bands, busy terms combinational 38,072  44,937  -162.3    -0.70     9.2
+13   root clock gate of the bands, busy terms               38,072  44,937  -162.3    -0.70     9.2
+     combinational
 14   each unit's busy flag registered                       38,265  45,078  -147.7    -8.01     9.4
 ===  =====================================================  ======  ======  ========  ========  =====
 
@@ -583,24 +584,23 @@ fill cells and the merge of the slices' GDS.
 2.14 Sign-off timing
 --------------------
 
-The routed top of run T7 passes sign-off's timing and electrical checks
+The routed top of run T9 passes sign-off's timing and electrical checks
 in every mode (func, shift and bist) at SS, TT and FF, with the slices
-and the spill SRAMs timed by their views (run T8). The worst figures are
-listed below.
+and the spill SRAMs timed by their views (run T11). The worst figures
+are listed below.
 
 ==========================  ========  =====================================
 Item                        Slack     Path
 ==========================  ========  =====================================
-Setup, func at SS           +72.4 ps  refusal record of a window to the
-                                      parking table's released flags,
-                                      slice 0
-Hold, func at SS            +37.1 ps  memory boundary register to a queue
-                                      count
-Hold, func at FF            +7.4 ps   BIST write data to the lower SRAM's
-                                      ``wd_in``
-Setup, shift at SS          +296 ps   register port word to the read
+Setup, func at SS           +75.8 ps  release-queue pointer to the parking
+                                      table's blocker flags, slice 2
+Hold, func at SS            +46.5 ps  refusal record of a window to the
+                                      next flop of its scan chain
+Hold, func at FF            +13.7 ps  ``mc_cpl_valid`` to the completion's
+                                      first register
+Setup, shift at SS          +269 ps   register port word to the read
                                       register
 ==========================  ========  =====================================
 
-The hold figure at the SRAM is an estimate, because the SRAM has a
-typical view only, and it carries the 10% derate of section 2.6.
+Paths that touch the spill SRAMs are estimates, because the SRAM has a
+typical view only, and they carry the 10% derate of section 2.6.

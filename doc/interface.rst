@@ -25,46 +25,46 @@ memory ports are synchronous to ``clk`` and are held in reset by ``rst_n``.
 The register port is synchronous to ``reg_clk`` and is held in reset by
 ``reg_rst_n``.
 
-=====================  ====  =====  ==========================================
-Port                   Dir   Width  Description
-=====================  ====  =====  ==========================================
-``clk``                in    1      core clock, 850 MHz
-``rst_n``              in    1      core, mesh link and memory port reset, low
-``reg_clk``            in    1      register port clock, 100 MHz, asynchronous
-``reg_rst_n``          in    1      register port reset, low
-``mesh_req_in_valid``  in    1      request flit valid
-``mesh_req_in_flit``   in    128    request flit
-``mesh_req_in_credit`` out   1      request buffer credit, one-cycle pulse
-``mesh_rsp_in_valid``  in    1      response flit valid (CompAck, SnpResp)
-``mesh_rsp_in_flit``   in    128    response flit
-``mesh_rsp_in_credit`` out   1      response buffer credit, one-cycle pulse
-``mesh_fwd_out_valid`` out   1      forward flit valid
-``mesh_fwd_out_flit``  out   128    forward flit
-``mesh_fwd_out_credit`` in   1      forward credit from the router
-``mesh_rsp_out_valid`` out   1      response flit valid (Comp, Err)
-``mesh_rsp_out_flit``  out   128    response flit
-``mesh_rsp_out_credit`` in   1      response credit from the router
-``mc_req_valid``       out   1      memory request valid
-``mc_req_ready``       in    1      memory request accepted
-``mc_req_data``        out   96     memory request
-``mc_cpl_valid``       in    1      memory completion valid
-``mc_cpl_ready``       out   1      memory completion accepted
-``mc_cpl_data``        in    32     memory completion
-``reg_req``            in    1      register request, four-phase
-``reg_ack``            out   1      register acknowledge
-``reg_write``          in    1      1 for a write
-``reg_addr``           in    12     byte address, bits 1:0 ignored
-``reg_wdata``          in    32     write data
-``reg_rdata``          out   32     read data of the last access
-``reg_err``            out   1      access error of the last access
-``scan_en``            in    1      scan shift enable
-``test_mode``          in    1      test mode
-``scan_in``            in    29     scan chain inputs
-``scan_out``           out   29     scan chain outputs
-``bist_start``         in    1      start memory BIST (rising edge)
-``bist_done``          out   1      memory BIST finished
-``bist_fail``          out   1      memory BIST found a fault
-=====================  ====  =====  ==========================================
+=======================  ====  =====  ==========================================
+Port                     Dir   Width  Description
+=======================  ====  =====  ==========================================
+``clk``                  in    1      core clock, 850 MHz
+``rst_n``                in    1      core, mesh link and memory port reset, low
+``reg_clk``              in    1      register port clock, 100 MHz, asynchronous
+``reg_rst_n``            in    1      register port reset, low
+``mesh_req_in_valid``    in    1      request flit valid
+``mesh_req_in_flit``     in    128    request flit
+``mesh_req_in_credit``   out   1      request buffer credit, one-cycle pulse
+``mesh_rsp_in_valid``    in    1      response flit valid (CompAck, SnpResp)
+``mesh_rsp_in_flit``     in    128    response flit
+``mesh_rsp_in_credit``   out   1      response buffer credit, one-cycle pulse
+``mesh_fwd_out_valid``   out   1      forward flit valid
+``mesh_fwd_out_flit``    out   128    forward flit
+``mesh_fwd_out_credit``  in    1      forward credit from the router
+``mesh_rsp_out_valid``   out   1      response flit valid (Comp, Err)
+``mesh_rsp_out_flit``    out   128    response flit
+``mesh_rsp_out_credit``  in    1      response credit from the router
+``mc_req_valid``         out   1      memory request valid
+``mc_req_ready``         in    1      memory request accepted
+``mc_req_data``          out   96     memory request
+``mc_cpl_valid``         in    1      memory completion valid
+``mc_cpl_ready``         out   1      memory completion accepted
+``mc_cpl_data``          in    32     memory completion
+``reg_req``              in    1      register request, four-phase
+``reg_ack``              out   1      register acknowledge
+``reg_write``            in    1      1 for a write
+``reg_addr``             in    12     byte address, bits 1:0 ignored
+``reg_wdata``            in    32     write data
+``reg_rdata``            out   32     read data of the last access
+``reg_err``              out   1      access error of the last access
+``scan_en``              in    1      scan shift enable
+``test_mode``            in    1      test mode
+``scan_in``              in    29     scan chain inputs
+``scan_out``             out   29     scan chain outputs
+``bist_start``           in    1      start memory BIST (rising edge)
+``bist_done``            out   1      memory BIST finished
+``bist_fail``            out   1      memory BIST found a fault
+=======================  ====  =====  ==========================================
 
 3. Mesh flits
 =============

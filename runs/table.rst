@@ -20,27 +20,28 @@ S1      ha_slice    synthesis    +2 (est.)  0           n/a                     
 S2      ha_slice    placement    +83.4      0           -2.8                         4,947      ``s2_slice_place``
 T1      creuse_ha   placement    -3,274.9   -167,314    +13.4                        11,922     ``t1_top_place``
 T2      creuse_ha   placement    -493       -208,000    +12                          11,841     ``t1_top_place``
-C1      both        synthesis    see record                                                     ``c1_clock_gating``
+C1      both        synthesis    n/a                                                            ``c1_clock_gating``
 S3      ha_slice    GDS          +10.6      0           +18.6 FF  0         0      4,555        ``s3_slice_route``
 S4      ha_slice    sign-off     +28.6      0           +18.3 FF  0         0      4,555        ``s4_slice_signoff``
 S5      ha_slice    sign-off     +28.6      0           +18.3 FF  0         0      4,555        ``s5_slice_signoff``
 T4      creuse_ha   placement    +19.3      0           +11.3                        8,158        see implementation 2.10
 T5      creuse_ha   GDS          +59.7      0           +14.9 FF  24 edges  0      n/a          ``t3_top_route``
 T6      creuse_ha   sign-off     +78.8      0           +7.3 FF   24 edges         n/a          ``t6_top_signoff``
-V1      both        mutants      see record                                                     ``v1_mutants``
-P1      ha_slice    power        see record                                                     ``p1_power_windows``
-P2      both        power        see record                                                     ``p2_block_power``
-C2      both        CI           see record                                                     ``c2_ci_clean_clone``
+V1      both        mutants      n/a                                                            ``v1_mutants``
+P1      ha_slice    power        n/a                                                            ``p1_power_windows``
+P2      both        power        n/a                                                            ``p2_block_power``
+C2      both        CI           n/a                                                            ``c2_ci_clean_clone``
 F1      both        own checks   +24 flat   0           +7 FF                                       ``f1_final_own_checks``
 T7      creuse_ha   GDS          +62.5      0           +14.3 FF  70 edges  0      8,723        ``t7_top_root_gate``
 S6      ha_slice    sign-off     +28.6      0           +18.3 FF  0         0      4,555        ``s6_slice_signoff``
-C3      both        CI           see record                                                     ``c3_ci_clean_clone``
+C3      both        CI           n/a                                                            ``c3_ci_clean_clone``
 F2      both        own checks   +24 flat   0           +7 FF                                       ``f2_final_own_checks``
-P3      both        power        see record                                                     ``p3_block_power``
+P3      both        power        n/a                                                            ``p3_block_power``
 T8      creuse_ha   sign-off     +72.4      0           +7.4 FF   70 edges  0      8,723        ``t8_top_signoff``
 T9      creuse_ha   GDS          +64.4      0           +16.4 FF  19 edges  0      8,732        ``t9_top_grid_route``
 S7      ha_slice    sign-off     +28.6      0           +18.3 FF  0         0      4,555        ``s7_slice_signoff``
 F3      both        own checks   +24 flat   0           +14 FF                                      ``f3_final_own_checks``
-P4      both        power        see record                                                     ``p4_block_power``
+P4      both        power        n/a                                                            ``p4_block_power``
 S8      ha_slice    sign-off     +28.6      0           +18.3 FF  0         0      4,555        ``s8_slice_signoff``
+T11     creuse_ha   sign-off     +75.8      0           +13.7 FF  19 edges  0      8,732        ``t11_top_signoff``
 ======  ==========  ===========  =========  ==========  ========  ========  =====  ===========  ===========================
