@@ -273,7 +273,7 @@ its value until it is met.
 A figure is recorded in the target table at the head of the repository's
 overview, in the table of runs, in the sign-off report or in the
 implementation document. Each target, what measures it and where its
-figure will be recorded are listed below. No figure has been measured yet.
+figure will be recorded are listed below.
 
 ===================  ========================  ====================  ===============
 Requirement          Target                    Measured by           Recorded in
