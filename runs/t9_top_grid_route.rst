@@ -31,9 +31,10 @@ the pairs freed them where the wiring is densest. The flow's incremental
 routes after timing repair (1,700 hold buffers) stop after three passes,
 and a full route of the repaired netlist leaves 14 fewer edges. Both went
 into the flow (commit ``efaea2b``), and the top was rebuilt from its
-placement to GDS with them::
+placement to GDS with them. Global routing ended with 19 gcell edges
+over the adjusted capacity, each with free tracks, and detailed routing
+and antenna repair ended clean::
 
-    [INFO GRT-9010] 19 gcell edges exceed the adjusted capacity by 19 tracks; all have free tracks.
     [INFO DRT-0199]   Number of violations = 0.
     [INFO ANT-0002] Found 0 net violations.
 
