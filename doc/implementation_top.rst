@@ -550,6 +550,16 @@ routing cleared every violation in five passes (4,024, 925, 286, 93,
 routing. Note that the layout therefore still does not meet the rule of
 no overflow at global route.
 
+A third set of changes (run G1) cut the M5 pairs over the hot columns
+in the band's lowest 20 to 24 um, padded the cells, and closed up the
+west pins. Cutting the pairs at 23.9 and 45.5 um took the edges there
+away and left 7 to 16 in all, but cutting the pair at 175.1 um as well
+moved the overflow over SRAM 0, and the count swung from 12 to 148 with
+a few micrometres of one cut. No change gave a dependable result, so
+the layout of run T9 was kept. The corner west of slice 0 holds the
+repair buffers of the 532 spill SRAM nets, which all enter the band
+there.
+
 2.13 Results by stage
 ---------------------
 

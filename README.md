@@ -79,7 +79,10 @@ Open, each with its figure in `signoff/pending`:
   track over with free tracks left, which detailed routing clears
   (run T9). Placement density, the clock tree's routing rule, chain
   order, a sparser M5 grid in the bands and a full route after repair
-  were tried; the last two brought it down from 70.
+  were tried; the last two brought it down from 70. Cuts in the M5
+  straps over the hot columns, cell padding and closer west pins then
+  gave between 7 and 148 edges with no dependable trend (run G1), so
+  the layout of run T9 was kept.
 
 Also weak, though no check fails: the slice meets its mutant bars only
 with the slice-level bench, which a release does not count. The top's
