@@ -46,4 +46,5 @@ S8      ha_slice    sign-off     +28.6      0           +18.3 FF  0         0   
 T11     creuse_ha   sign-off     +75.8      0           +13.7 FF  19 edges  0      8,732        ``t11_top_signoff``
 C4      both        CI           n/a                                                            ``c4_ci_clean_clone``
 G1      creuse_ha   global rte   n/a                              7 to 148                      ``g1_band_corner_trials``
+C5      both        CI           n/a                                                            ``c5_ci_eight_cores``
 ======  ==========  ===========  =========  ==========  ========  ========  =====  ===========  ===========================
