@@ -519,6 +519,26 @@ module ha_ref_model
   // ------------------------------------------------------------------
   // Response out: Comp and Err
   // ------------------------------------------------------------------
+
+  // A grant that takes a CompAck holds a normal response entry of its slice
+  // until the CompAck, since the escape entry serves only Comps without one.
+  function automatic void check_grant_entry(input logic [11:0] tag, input logic [4:0] agent);
+    int waiting = 0;
+    foreach (ack_map[key]) begin
+      if (key[16:5] == tag) begin
+        fail($sformatf("Comp to agent %0d repeats home_tag 0x%03h of a grant to agent %0d still in flight",
+                       agent, tag, key[4:0]));
+      end
+      if (key[6:5] == tag[1:0]) begin
+        waiting++;
+      end
+    end
+    if (waiting >= RESPONSE_ENTRIES - 1) begin
+      fail($sformatf("Comp to agent %0d is grant %0d awaiting CompAck in slice %0d, beyond the normal response entries",
+                     agent, waiting + 1, tag[1:0]));
+    end
+  endfunction
+
   function automatic void response_out(input logic [FLIT_BITS-1:0] flit);
     logic [4:0]  agent = flit_target(flit);
     logic [11:0] txn   = flit_txn(flit);
@@ -620,6 +640,7 @@ module ha_ref_model
       if (ack_map.exists({tag, agent})) begin
         fail($sformatf("Comp to agent %0d repeats home_tag 0x%03h of a grant in flight", agent, tag));
       end
+      check_grant_entry(tag, agent);
       ack_map[{tag, agent}] = t;
     end else begin
       finish(record, t);

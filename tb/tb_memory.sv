@@ -21,6 +21,7 @@ module tb_memory
   typedef struct packed {
     logic [63:0] due;
     logic        write;
+    logic        held;
     logic [11:0] tag;
   } completion_t;
 
@@ -29,6 +30,7 @@ module tb_memory
   int unsigned write_latency   = 95;
   int unsigned latency_spread  = 0;
   int unsigned ready_percent   = 100;
+  bit          hold            = 1'b0;
 
   longint unsigned cycle       = 0;
   int unsigned     accepted    = 0;
@@ -67,6 +69,25 @@ module tb_memory
     return seen.num();
   endfunction
 
+  // Requests taken while hold is set complete only once released
+  function automatic void release_tracker(input logic [1:0] slice, input logic [4:0] tracker);
+    foreach (pending[i]) begin
+      if (pending[i].tag[6:5] == slice && pending[i].tag[4:0] == tracker && pending[i].held) begin
+        pending[i].held = 1'b0;
+        pending[i].due  = cycle;
+      end
+    end
+  endfunction
+
+  function automatic void release_all();
+    foreach (pending[i]) begin
+      if (pending[i].held) begin
+        pending[i].held = 1'b0;
+        pending[i].due  = cycle;
+      end
+    end
+  endfunction
+
   // ------------------------------------------------------------------
   // Requests and completions
   // ------------------------------------------------------------------
@@ -86,6 +107,7 @@ module tb_memory
       if (mc_req_valid === 1'b1 && mc_req_ready === 1'b1) begin
         entry.tag   = mc_req_data[18:7];
         entry.write = mc_req_data[1:0] == 2'd1;
+        entry.held  = hold;
         if (entry.write) begin
           entry.due = cycle + write_latency;
           writes++;
@@ -107,7 +129,7 @@ module tb_memory
       if (mc_cpl_valid !== 1'b1 || mc_cpl_ready === 1'b1) begin
         head = -1;
         foreach (pending[i]) begin
-          if (pending[i].due <= cycle + 1 && (head < 0 || pending[i].due < pending[head].due)) begin
+          if (!pending[i].held && pending[i].due <= cycle + 1 && (head < 0 || pending[i].due < pending[head].due)) begin
             head = i;
           end
         end

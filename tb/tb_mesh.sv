@@ -63,6 +63,8 @@ module tb_mesh
   int unsigned dirty_percent   = 50;
   int unsigned credit_delay    = 0;
   int unsigned credit_spread   = 0;
+  bit          hold_acks       = 1'b0;
+  bit          hold_snoops     = 1'b0;
   logic [4:0]  home_node       = '0;
 
   // ------------------------------------------------------------------
@@ -407,11 +409,14 @@ module tb_mesh
         end
       end
 
-      // Forward answers and CompAcks, earliest due first
+      // Forward answers and CompAcks, earliest due first, and none of a held kind
       mesh_rsp_in_valid <= 1'b0;
       if (response_credits > 0) begin
         found = -1;
         foreach (response_queue[i]) begin
+          if ((response_queue[i].forward ? hold_snoops : hold_acks) == 1'b1) begin
+            continue;
+          end
           if (response_queue[i].due <= cycle && (found < 0 || response_queue[i].due < response_queue[found].due)) begin
             found = i;
           end
