@@ -327,6 +327,26 @@ module creuse_ha_tb;
     wait_quiet();
   endtask
 
+  // Wait for the answer to an agent's request on a line, up to a limit
+  task automatic wait_answer(input logic [4:0] agent, input logic [LINE_BITS-1:0] line, input int limit,
+                             output bit answered);
+    answered = 1'b0;
+    for (int i = 0; i < limit; i++) begin
+      @(posedge clk);
+      if (u_mesh.queued() == 0 && !u_mesh.is_busy(agent, line)) begin
+        answered = 1'b1;
+        return;
+      end
+    end
+  endtask
+
+  task automatic release_holds();
+    u_mesh.hold_acks   = 1'b0;
+    u_mesh.hold_snoops = 1'b0;
+    u_memory.hold      = 1'b0;
+    u_memory.release_all();
+  endtask
+
   // Lines of one slice and one set. An odd multiplier spreads the tag over all its bits.
   function automatic logic [LINE_BITS-1:0] set_line(input int unsigned set, input logic [1:0] slice,
                                                     input int unsigned position);
@@ -609,8 +629,72 @@ module creuse_ha_tb;
     wait_quiet();
   endtask
 
+  // Fillers held at the memory push requests of slice 0 into high trackers: a miss whose
+  // victim has a dirty owner into tracker 18, and reads of set 150 into trackers 23 to 26.
+  // Those reads then hold all four ways of the set in response entries 10 to 13, so a further
+  // miss into the set must wait and snoop none of them.
+  task automatic victims_beside_holders();
+    logic [LINE_BITS-1:0] shared[5];
+    logic [LINE_BITS-1:0] owned[5];
+    logic [LINE_BITS-1:0] fillers[22];
+    foreach (shared[i]) begin
+      shared[i] = set_line(150, 2'd0, i);
+      owned[i]  = set_line(151, 2'd0, i);
+    end
+    foreach (fillers[i]) begin
+      fillers[i] = set_line(200 + i, 2'd0, 0);
+    end
+    u_memory.read_latency   = 40;
+    u_memory.write_latency  = 30;
+    u_memory.latency_spread = 0;
+
+    // Set 150 shared, set 151 owned dirty
+    for (int way = 0; way < 4; way++) begin
+      single(5'd1, MESH_READ_SHARED, shared[way]);
+      single(5'(20 + way), MESH_READ_UNIQUE, owned[way]);
+      u_mesh.set_modified(5'(20 + way), owned[way], 1'b1);
+    end
+
+    // Trackers 0 to 26
+    u_memory.hold = 1'b1;
+    for (int i = 0; i < 18; i++) begin
+      void'(u_mesh.issue(5'd2, MESH_READ_SHARED, fillers[i]));
+    end
+    wait_cycles(60);
+    void'(u_mesh.issue(5'd24, MESH_READ_SHARED, owned[4]));
+    wait_cycles(60);
+    for (int i = 18; i < 22; i++) begin
+      void'(u_mesh.issue(5'd2, MESH_READ_SHARED, fillers[i]));
+    end
+    wait_cycles(40);
+    void'(u_mesh.issue(5'd3, MESH_READ_SHARED, shared[3]));
+    for (int way = 0; way < 3; way++) begin
+      void'(u_mesh.issue(5'd3, MESH_READ_SHARED, shared[way]));
+    end
+    wait_cycles(60);
+
+    // Grants in order, CompAcks held
+    u_mesh.hold_acks = 1'b1;
+    for (int tracker = 0; tracker < 10; tracker++) begin
+      u_memory.release_tracker(2'd0, 5'(tracker));
+      wait_cycles(8);
+    end
+    for (int tracker = 23; tracker < 27; tracker++) begin
+      u_memory.release_tracker(2'd0, 5'(tracker));
+      wait_cycles(8);
+    end
+    wait_cycles(40);
+
+    // Miss into the held set
+    void'(u_mesh.issue(5'd4, MESH_READ_SHARED, shared[4]));
+    wait_cycles(100);
+    release_holds();
+    wait_quiet();
+  endtask
+
   task automatic run_victims();
     bring_up();
+    victims_beside_holders();
     for (int slice = 0; slice < 4; slice++) begin
       victims_in(2'(slice), 37 + slice);
     end
@@ -654,6 +738,61 @@ module creuse_ha_tb;
     bursts_running--;
   endtask
 
+  // Fifteen forward entries of slice 0 wait for held SnpResps, and the escape entry must still
+  // take the forward of a miss whose victim has a single owner. Fillers held at the memory put
+  // the forwarding requests into trackers 8 to 23, and entry 13 snoops a clean owner.
+  task automatic forwards_held();
+    logic [LINE_BITS-1:0] shared[14];
+    logic [LINE_BITS-1:0] owned   = slice_line(2'd0, 14, 33000);
+    logic [LINE_BITS-1:0] victims[5];
+    int unsigned          forwards_before;
+    foreach (shared[i]) begin
+      shared[i] = slice_line(2'd0, i, 33000);
+    end
+    foreach (victims[i]) begin
+      victims[i] = set_line(152, 2'd0, i);
+    end
+    u_memory.read_latency   = 30;
+    u_memory.latency_spread = 0;
+
+    // Sharers 27 and 28, owners 20 to 23 and 30
+    foreach (shared[i]) begin
+      void'(u_mesh.issue(5'd27, MESH_READ_SHARED, shared[i]));
+      void'(u_mesh.issue(5'd28, MESH_READ_SHARED, shared[i]));
+    end
+    void'(u_mesh.issue(5'd30, MESH_READ_UNIQUE, owned));
+    for (int way = 0; way < 4; way++) begin
+      void'(u_mesh.issue(5'(20 + way), MESH_READ_UNIQUE, victims[way]));
+    end
+    wait_quiet();
+    u_mesh.set_modified(5'd30, owned, 1'b0);
+
+    // Fillers, then forward entries 0 to 14
+    u_memory.hold = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      void'(u_mesh.issue(5'd1, MESH_READ_SHARED, set_line(100 + i, 2'd0, 0)));
+    end
+    wait_cycles(40);
+    forwards_before   = u_mesh.forwards;
+    u_mesh.hold_snoops = 1'b1;
+    for (int i = 0; i < 13; i++) begin
+      void'(u_mesh.issue(5'd0, MESH_READ_UNIQUE, shared[i]));
+    end
+    void'(u_mesh.issue(5'd2, MESH_READ_SHARED, owned));
+    void'(u_mesh.issue(5'd0, MESH_READ_UNIQUE, shared[13]));
+    wait_cycles(60);
+
+    // Miss with a Unique victim
+    void'(u_mesh.issue(5'd3, MESH_READ_SHARED, victims[4]));
+    wait_cycles(100);
+    if (u_mesh.forwards - forwards_before != 30) begin
+      fail($sformatf("%0d of 30 forward flits sent while fifteen forward entries wait for SnpResps",
+                     u_mesh.forwards - forwards_before));
+    end
+    release_holds();
+    wait_quiet();
+  endtask
+
   task automatic run_collide();
     logic [3:0]  pattern[6] = '{MESH_READ_SHARED, MESH_READ_UNIQUE, MESH_READ_SHARED, MESH_CLEAN_UNIQUE,
                                 MESH_EVICT, MESH_READ_SHARED};
@@ -664,6 +803,9 @@ module creuse_ha_tb;
     u_memory.latency_spread = 60;
     u_memory.ready_percent  = 80;
     u_mesh.dirty_percent    = 60;
+    forwards_held();
+    u_memory.read_latency   = 30;
+    u_memory.latency_spread = 60;
 
     // Four lines, twelve agents each, all in flight at once
     for (int agent = 0; agent < 12; agent++) begin
@@ -958,6 +1100,89 @@ module creuse_ha_tb;
     pool_sent[slice]++;
   endtask
 
+  // Fifteen reads of slice 0 hold the normal response entries while their CompAcks are held.
+  // The read in tracker 6 completes last and must wait, and an Evict still gets its Comp from
+  // the escape entry. Every third read is a ReadUnique, so the entries grant mixed states.
+  task automatic response_escape();
+    logic [LINE_BITS-1:0] lines[16];
+    logic [LINE_BITS-1:0] evicted = slice_line(2'd0, 40, 30000);
+    bit                   answered;
+    u_memory.read_latency = 40;
+    foreach (lines[i]) begin
+      lines[i] = slice_line(2'd0, i, 30000);
+    end
+    u_memory.hold = 1'b1;
+    foreach (lines[i]) begin
+      void'(u_mesh.issue(5'd5, (i % 3 == 0) ? MESH_READ_UNIQUE : MESH_READ_SHARED, lines[i]));
+    end
+    wait_cycles(100);
+    if (u_memory.reads_waiting(2'd0) != 16 || u_memory.trackers_waiting(2'd0) != 16) begin
+      fail($sformatf("bench: slice 0 holds %0d MemReads of 16 reads", u_memory.reads_waiting(2'd0)));
+    end
+
+    // Grants in order, CompAcks held
+    u_mesh.hold_acks = 1'b1;
+    for (int tracker = 0; tracker < 16; tracker++) begin
+      if (tracker != 6) begin
+        u_memory.release_tracker(2'd0, 5'(tracker));
+        wait_cycles(8);
+      end
+    end
+    wait_cycles(40);
+
+    // Last read and an Evict
+    u_memory.release_tracker(2'd0, 5'd6);
+    wait_cycles(40);
+    if (!u_mesh.is_busy(5'd5, lines[6])) begin
+      fail("sixteenth read of slice 0 granted while fifteen CompAcks are held");
+    end
+    void'(u_mesh.issue(5'd6, MESH_EVICT, evicted));
+    wait_answer(5'd6, evicted, 100, answered);
+    if (!answered) begin
+      fail("Evict gets no Comp while fifteen reads of its slice wait for CompAck");
+    end
+    release_holds();
+    wait_quiet();
+  endtask
+
+  // Reads held at the memory fill slice 0's trackers but 14 and 15, and a WriteBack takes the
+  // escape one. A read then takes tracker 14, and an Evict right behind it must take tracker
+  // 15 and complete while the other reads are still held.
+  task automatic tracker_escape();
+    logic [LINE_BITS-1:0] owned   = slice_line(2'd0, 0, 31000);
+    logic [LINE_BITS-1:0] read    = slice_line(2'd0, 1, 31000);
+    logic [LINE_BITS-1:0] evicted = slice_line(2'd0, 2, 31000);
+    bit                   answered;
+    single(5'd9, MESH_READ_UNIQUE, owned);
+    u_mesh.set_modified(5'd9, owned, 1'b1);
+
+    // Every tracker busy
+    u_memory.hold = 1'b1;
+    for (int i = 0; i < 31; i++) begin
+      void'(u_mesh.issue(5'(i % 8), MESH_READ_SHARED, slice_line(2'd0, 10 + i, 31000)));
+    end
+    wait_cycles(150);
+    void'(u_mesh.issue(5'd9, MESH_WRITE_BACK, owned));
+    wait_cycles(60);
+    if (u_memory.trackers_waiting(2'd0) != 31) begin
+      fail($sformatf("bench: %0d trackers of slice 0 hold MemReads, expected 31", u_memory.trackers_waiting(2'd0)));
+    end
+    u_memory.release_tracker(2'd0, 5'd14);
+    u_memory.release_tracker(2'd0, 5'd15);
+    wait_cycles(60);
+
+    // Read and Evict back to back
+
+    void'(u_mesh.issue(5'd10, MESH_READ_SHARED, read));
+    void'(u_mesh.issue(5'd11, MESH_EVICT, evicted));
+    wait_answer(5'd11, evicted, 100, answered);
+    if (!answered) begin
+      fail("Evict behind a read that takes the last normal tracker gets no Comp");
+    end
+    release_holds();
+    wait_quiet();
+  endtask
+
   task automatic run_stream();
     longint unsigned first;
     longint unsigned last;
@@ -1044,6 +1269,9 @@ module creuse_ha_tb;
       fail($sformatf("%0d of 4 Evicts completed while the reads hold every normal tracker",
                      u_mesh.comps - comps_before));
     end
+    wait_quiet();
+    response_escape();
+    tracker_escape();
     u_memory.read_latency = 95;
     finish_run();
   endtask
