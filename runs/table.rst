@@ -47,4 +47,6 @@ T11     creuse_ha   sign-off     +75.8      0           +13.7 FF  19 edges  0   
 C4      both        CI           n/a                                                            ``c4_ci_clean_clone``
 G1      creuse_ha   global rte   n/a                              7 to 148                      ``g1_band_corner_trials``
 C5      both        CI           n/a                                                            ``c5_ci_eight_cores``
+V2      ha_slice    mutants      n/a                                                            ``v2_slice_mutants_top_bench``
+S9      ha_slice    sign-off     +28.6      0           +18.3 FF  0         0      4,555        ``s9_slice_signoff``
 ======  ==========  ===========  =========  ==========  ========  ========  =====  ===========  ===========================
