@@ -68,17 +68,26 @@ opcodes         every request in every directory state, Err for  function, inter
                 errors, ``DENIED_COUNT`` and ``PARITY_COUNT``
 victims         misses in full sets, victim order, victim        interface 6.4
                 snoops and dirty write-back, a set with all
-                ways tracked
+                ways tracked, a set held in response entries
+                beside a dirty victim in a high tracker, with a
+                further miss into the set snooping none of them
 collide         same-line requests from several agents, same-    O4, R1, R2,
-                set lookups, WriteBack meeting a forward,        interface 6.5
-                retirement between line match and verdict
+                set lookups, WriteBack meeting a forward,        interface 6.5,
+                retirement between line match and verdict,       specification 5
+                fifteen forward entries waiting on held
+                answers, one from a clean owner, and a victim
+                with a single owner forwarded from the escape
+                entry
 spill           full pools, escape entries, parking and a full   O1, O5, L1, L3,
                 parking table, FIFO spill to the SRAMs and       B3, R2
                 drain order, the release queue, credits stopped
                 by a near-full FIFO
-stream          consecutive lines of one block (bits 9:6 fixed)  O2, R3
-                at one request per cycle, spread over slices
-                and sets
+stream          consecutive lines of one block (bits 9:6 fixed)  O2, R3,
+                at one request per cycle, spread over slices     specification 5
+                and sets, the normal response entries full
+                with an Evict granted from the escape entry,
+                and an Evict behind a read taking the escape
+                tracker while completions are held
 core_reset      ``rst_n`` in mid-traffic with a register access  L2, L5, R4,
                 in flight, quiet ports during reset, credits     interface 7.1
                 after the directory clear, a request with the
@@ -102,6 +111,13 @@ random          constrained random opcodes, agents, lines in a   L1, R1, interfa
                 few sets, delays, and permission writes during   6.5
                 traffic, seeded from the run's argument
 ==============  ===============================================  ===================
+
+In every run the reference model also fails a Comp that repeats the tag
+of a grant still waiting for its CompAck, and a sixteenth such grant in
+one slice, since the escape response entry serves only Comps that take
+no CompAck. The memory model can hold completions and release them by
+slice and tracker, and the agents can hold back CompAck and SnpResp, so
+that a run can fill chosen entries of a slice's pools.
 
 In every run the register host checks that ``reg_rdata`` and ``reg_err``
 change only in the ``reg_clk`` cycle before ``reg_ack`` rises, and that a
@@ -222,6 +238,11 @@ mutants       26 of 30 mutants over all modules and 14 of 20 in control
 equiv, rtl    final netlist against the synthesized one and against the RTL
 crossings     every crossing in the final netlist has a listed scheme
 ============  ================================================================
+
+The slice is tested where it stands, by the top's bench. Its own bench
+(``ha_slice_tb``) counts towards the slice's mutant bars as well, but a
+release counts only the top's bench, which alone catches 27 of 30 and 18
+of 20 of the slice's mutants (run V2).
 
 The crossings listed for the block are the register request and done
 levels through ``cdc_sync`` with their held address and data
