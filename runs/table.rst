@@ -49,4 +49,5 @@ G1      creuse_ha   global rte   n/a                              7 to 148      
 C5      both        CI           n/a                                                            ``c5_ci_eight_cores``
 V2      ha_slice    mutants      n/a                                                            ``v2_slice_mutants_top_bench``
 S9      ha_slice    sign-off     +28.6      0           +18.3 FF  0         0      4,555        ``s9_slice_signoff``
+S10     ha_slice    release      +28.6      0           +18.3 FF  0         0      4,555        ``s10_slice_release``
 ======  ==========  ===========  =========  ==========  ========  ========  =====  ===========  ===========================
