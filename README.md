@@ -60,9 +60,9 @@ runs and a slice-level bench, two protocol models, constraints for the
 `func`, `shift` and `bist` modes, both levels routed to GDS with scan
 chains, clock gates (a root gate in each slice and one for the top's
 bands) and a bump-fed grid, the slice's whole sign-off, also at the
-release bars, and the top's
-timing, electrical, clock, crossing, power, IR, DRC, LVS, equivalence
-and gate-level checks in every mode and corner. The project's own
+release bars, and the top's timing, electrical, clock, crossing, power,
+IR, DRC, LVS, equivalence and gate-level checks in every mode and
+corner. The project's own
 checks pass on the final netlists: the four-state reset run, the scan
 flush through all 29 chains, BIST, flat timing across the hierarchy,
 SLVT share, idle against full-load power, the drop maps at 1.25 times
