@@ -596,8 +596,8 @@ fill cells and the merge of the slices' GDS.
 
 The routed top of run T9 passes sign-off's timing and electrical checks
 in every mode (func, shift and bist) at SS, TT and FF, with the slices
-and the spill SRAMs timed by their views (run T11). The worst figures
-are listed below.
+and the spill SRAMs timed by their views (runs T11 and T12, which gave
+the same figures). The worst figures are listed below.
 
 ==========================  ========  =====================================
 Item                        Slack     Path
