@@ -51,4 +51,5 @@ V2      ha_slice    mutants      n/a                                            
 S9      ha_slice    sign-off     +28.6      0           +18.3 FF  0         0      4,555        ``s9_slice_signoff``
 S10     ha_slice    release      +28.6      0           +18.3 FF  0         0      4,555        ``s10_slice_release``
 T12     creuse_ha   sign-off     +75.8      0           +13.7 FF  19 edges  0      8,732        ``t12_top_signoff``
+C6      both        CI           n/a                                                            ``c6_ci_clean_clone``
 ======  ==========  ===========  =========  ==========  ========  ========  =====  ===========  ===========================
