@@ -24,7 +24,7 @@ files of commit `efaea2b` (run T9) and its sign-off at commit `316fd0d`
 `a52372b` (its RTL and layout scripts have not changed since) and its
 sign-off at `316fd0d` (runs S9 and S10), and from the runs named in each
 row (`runs/table.rst`). Later commits changed only the records, the
-pending list, CI's core count and the documents.
+pending list and the documents.
 
 ## Targets and results
 
