@@ -1,11 +1,17 @@
 # =====================================================================
-# scan_stitch.tcl: scan chains stitched by placed location
+# scan_stitch.tcl: scan chains stitched by clock gate and location
 # =====================================================================
 
-# The scan flops are cut into vertical strips of equal count, one chain
-# per strip from west to east. Each chain runs south through the western
-# half of its strip and back north through the eastern half, so that it
-# starts and ends near the north edge, where its ports are.
+# Flops that share a clock gate sit on one branch of the clock tree, so
+# a link between two of them needs no hold buffer. A link between gates
+# crosses branches, and in run T12 such links took 0.58 hold buffers
+# each against 0.01 inside a gate. The chains therefore take the flops
+# gate by gate. A gate's flops form one unit, except at a root gate or
+# port, whose flops are split into 10 um tiles as the tree's leaves are.
+# The units are cut into vertical strips of nearly equal count, one
+# chain per strip from west to east. Each chain runs south through the
+# western half of its strip and back north through the eastern half, so
+# that it starts and ends near the north edge, where its ports are.
 
 # Net on an output pin, made if the pin drives nothing yet
 proc output_net {iterm label} {
@@ -54,6 +60,135 @@ proc remove_dead_cone {net} {
   }
 }
 
+# Clock gate or port that drives a flop's clock pin
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach bterm [$net getBTerms] {
+    return [$bterm getName]
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return [$net getName]
+}
+
+# Flops {inst x y} in a path that steps to the nearest flop left, from
+# the one nearest the previous flop
+proc nearest_path {entries previous} {
+  if {$previous eq {}} {
+    set previous [lindex [lsort -integer -decreasing -index 2 $entries] 0]
+  }
+  set path {}
+  while {[llength $entries]} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach entry $entries {
+      set distance [expr {abs([lindex $entry 1] - [lindex $previous 1]) + abs([lindex $entry 2] - [lindex $previous 2])}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set previous [lindex $entries $best]
+    lappend path $previous
+    set entries [lreplace $entries $best $best]
+  }
+  return $path
+}
+
+# Orders of flops {inst x y}, one list of instances for each chain
+proc chain_orders {flops chain_count max_length} {
+  set tile [expr {10 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set largest_gate 32
+
+  # Units: a gate's flops, or one tile of a large gate's
+  set by_gate [dict create]
+  foreach entry $flops {
+    dict lappend by_gate [clock_gate_of [lindex $entry 0]] $entry
+  }
+  set units {}
+  dict for {gate members} $by_gate {
+    if {[llength $members] <= $largest_gate} {
+      lappend units $members
+      continue
+    }
+    set by_tile [dict create]
+    foreach entry $members {
+      lassign $entry inst x y
+      dict lappend by_tile "[expr {$x / $tile}] [expr {$y / $tile}]" $entry
+    }
+    lappend units {*}[dict values $by_tile]
+  }
+
+  # Centres of the units, west to east
+  set placed_units {}
+  foreach unit $units {
+    set sum_x 0
+    set sum_y 0
+    foreach entry $unit {
+      incr sum_x [lindex $entry 1]
+      incr sum_y [lindex $entry 2]
+    }
+    set count [llength $unit]
+    lappend placed_units [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $unit]
+  }
+  set placed_units [lsort -integer -index 0 $placed_units]
+
+  # Strips of nearly equal count. A unit joins the strip that holds its
+  # middle flop.
+  set flop_count [llength $flops]
+  set target [expr {double($flop_count) / $chain_count}]
+  set strips [lrepeat $chain_count {}]
+  set before 0
+  foreach placed $placed_units {
+    set count [llength [lindex $placed 2]]
+    set strip [expr {min($chain_count - 1, int(($before + $count / 2.0) / $target))}]
+    lset strips $strip [concat [lindex $strips $strip] [list $placed]]
+    incr before $count
+  }
+
+  # South through the western half of the units, north through the rest
+  set orders {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set strip [lindex $strips $chain]
+    set strip_count 0
+    foreach placed $strip {
+      incr strip_count [llength [lindex $placed 2]]
+    }
+    if {$strip_count > $max_length} {
+      utl::error FLW 22 "scan chain $chain would hold $strip_count flops, over $max_length"
+    }
+    set west {}
+    set east {}
+    set seen 0
+    foreach placed $strip {
+      if {$seen < $strip_count / 2} {
+        lappend west $placed
+      } else {
+        lappend east $placed
+      }
+      incr seen [llength [lindex $placed 2]]
+    }
+    set order {}
+    set last {}
+    foreach placed [concat [lsort -integer -decreasing -index 1 $west] [lsort -integer -index 1 $east]] {
+      foreach entry [nearest_path [lindex $placed 2] $last] {
+        lappend order [lindex $entry 0]
+        set last $entry
+      }
+    }
+    lappend orders $order
+  }
+  return $orders
+}
+
 proc stitch_scan_chains {chain_count max_length no_end_pattern} {
   set block [ord::get_db_block]
   set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
@@ -72,16 +207,10 @@ proc stitch_scan_chains {chain_count max_length no_end_pattern} {
     utl::error FLW 20 "$flop_count scan flops exceed $chain_count chains of $max_length"
   }
 
-  # Strips of equal count, west to east
-  set flops [lsort -integer -index 1 $flops]
-  set strip_size [expr {($flop_count + $chain_count - 1) / $chain_count}]
+  set orders [chain_orders $flops $chain_count $max_length]
 
   for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set strip [lrange $flops [expr {$chain * $strip_size}] [expr {($chain + 1) * $strip_size - 1}]]
-    set half [expr {[llength $strip] / 2}]
-    set south_bound [lsort -integer -decreasing -index 2 [lrange $strip 0 [expr {$half - 1}]]]
-    set north_bound [lsort -integer -index 2 [lrange $strip $half end]]
-    set order [lmap entry [concat $south_bound $north_bound] { lindex $entry 0 }]
+    set order [lindex $orders $chain]
 
     # No chain ends on a synchronizer's first stage
     for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {

@@ -4,9 +4,8 @@
 
 # The slices own chains 0 to 19 on their own ports. The top's clk flops
 # form chains 20 to 27 and its reg_clk flops chain 28, so no chain
-# mixes clocks. Within a clock the flops are cut into strips of equal
-# count from west to east, and each chain runs south through the west
-# half of its strip and back north, like the slice's chains.
+# mixes clocks. Within a clock the flops are taken gate by gate in
+# strips from west to east, like the slice's chains.
 source $::env(COMMON_DIR)/scan_stitch.tcl
 
 set block [ord::get_db_block]
@@ -110,14 +109,9 @@ foreach inst [$block getInsts] {
 # ---------------------------------------------------------------------
 set first_chain 20
 foreach {clock chain_count} {clk 8 reg_clk 1} {
-  set flops [lsort -integer -index 1 [dict get $by_clock $clock]]
-  set strip_size [expr {([llength $flops] + $chain_count - 1) / $chain_count}]
+  set orders [chain_orders [dict get $by_clock $clock] $chain_count 1600]
   for {set strip 0} {$strip < $chain_count} {incr strip} {
-    set members [lrange $flops [expr {$strip * $strip_size}] [expr {($strip + 1) * $strip_size - 1}]]
-    set half [expr {[llength $members] / 2}]
-    set south_bound [lsort -integer -decreasing -index 2 [lrange $members 0 [expr {$half - 1}]]]
-    set north_bound [lsort -integer -index 2 [lrange $members $half end]]
-    stitch_chain [expr {$first_chain + $strip}] [lmap entry [concat $south_bound $north_bound] { lindex $entry 0 }]
+    stitch_chain [expr {$first_chain + $strip}] [lindex $orders $strip]
   }
   incr first_chain $chain_count
 }
