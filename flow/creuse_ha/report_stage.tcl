@@ -60,12 +60,14 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 proc slice_insertion {lib_file slew} {
   set text [read [open $lib_file]]
   set start [string first {pin("clk")} $text]
-  regexp {index_1\("([^"]*)"\)} [string range $text [string first {lu_table_template(template_5)} $text] end] -> index
-  set index [split $index ,]
   set found {}
   foreach kind {min_clock_tree_path max_clock_tree_path} {
     set at [string first "timing_type : $kind" $text $start]
-    regexp {cell_rise\(template_5\) \{\s*values\("([^"]*)"\)} [string range $text $at end] -> values
+    if {![regexp {cell_rise\((\w+)\) \{\s*values\("([^"]*)"\)} [string range $text $at end] -> template values]} {
+      error "no $kind table for clk in $lib_file"
+    }
+    regexp {index_1\("([^"]*)"\)} [string range $text [string first "lu_table_template($template)" $text] end] -> index
+    set index [split $index ,]
     set values [split $values ,]
     set delay [lindex $values end]
     for {set i 1} {$i < [llength $index]} {incr i} {
