@@ -28,13 +28,13 @@ hold buffers and repairs, but no taps or fill.
 ==================================  ===========  ===========  ===========
 Figure                              Synthesis    Placement    Routed
 ==================================  ===========  ===========  ===========
-Cells                               21,514       23,363       26,972
+Cells                               21,514       23,363       24,301
 Flops                               6,442        6,442        6,442
 Clock gates                         395          395          395
 ``fakeram_256x64``                  4            4            4
-SLVT share of cells                 2.3%         5.2%         1.6%
-Standard-cell area                  3,542 um2    4,219 um2    4,555 um2
-Utilization of free rows            49%          58.5%        63.2%
+SLVT share of cells                 2.3%         5.2%         1.5%
+Standard-cell area                  3,542 um2    4,219 um2    4,362 um2
+Utilization of free rows            49%          58.5%        60.5%
 ==================================  ===========  ===========  ===========
 
 SLVT cells must stay under 28% of all cells. Clock gating took the
@@ -63,8 +63,9 @@ The clock-gated netlist is smaller, and it is placed at 58.5% of the
 free rows. A core 4.6 um narrower would bring it back to 66%, which
 saves 820 um2 (7.4%) per slice and 18 um of the top's width. The top is
 already floorplanned around the present outline, so the outline is
-kept. The lower utilization leaves room for the hold buffers that the
-scan chains and the SRAM inputs need (about 2,900). The outline is given
+kept. The lower utilization left room for the hold buffers that the
+scan chains and the SRAM inputs needed while the chains were stitched
+by location alone (about 2,900, against 638 now). The outline is given
 in the table below.
 
 ======================  =========================================
@@ -74,7 +75,7 @@ Die                     61.56 um by 180.09 um
 Core                    (1.08, 1.08) to (60.48, 179.01) um
 Free rows               7,206 um2
 Placed utilization      58.5% (4,219 um2)
-Routed utilization      63.2% (4,555 um2)
+Routed utilization      60.5% (4,362 um2)
 Utilization target      55% to 75% of the free rows
 Place density           0.74
 ======================  =========================================
@@ -142,10 +143,20 @@ After the floorplan every ``DFFHQNx1`` to ``x3`` is rebuilt as the
 ``SDFH`` of the same size and threshold under its own name, with
 ``SE`` on ``scan_en``. Both cells have ``QN`` only, so the function is
 unchanged. The test enable of every clock gate moves from its tie to
-``scan_en`` at the same step, so that shift reaches every flop. After global placement the flops are cut into five strips of
-equal count from west to east, one chain each. A chain runs south
-through the western half of its strip and back north through the eastern
-half, from ``scan_in[i]`` to ``scan_out[i]``. The last flop drives its
+``scan_en`` at the same step, so that shift reaches every flop.
+
+After global placement the flops are stitched gate by gate. The flops
+of one clock gate form a unit, and those of the root gate and of the
+ungated clock are split into units of 10 um square, as the tree's
+leaves split them. The units are cut into five strips of nearly equal
+count from west to east, one chain each. A chain runs south through the
+units of the western half of its strip and back north through the
+eastern half, from ``scan_in[i]`` to ``scan_out[i]``, and within a unit
+it steps to the nearest flop left. A link inside a gate's branch of the
+tree needs no hold buffer, while one between branches needed 0.58 on
+average (run T12), so chains stitched by location alone carried 2,700 of
+the slice's 2,884 hold buffers. Stitched gate by gate, the slice of run
+S11 has 638 hold buffers, of which 242 are on scan links. The last flop drives its
 ``scan_out`` port through a ``BUFx2`` of its own, because its output can
 also feed logic. No chain may end on a synchronizer's first stage (the
 slice has none).
@@ -157,8 +168,11 @@ given below.
 ======  ======  =========
 Chain   Flops   Output
 ======  ======  =========
-0 to 3  1,289   inverted
-4       1,286   true
+0       1,294   true
+1       1,255   inverted
+2       1,315   inverted
+3       1,293   inverted
+4       1,285   inverted
 ======  ======  =========
 
 1.6 Constraints
@@ -200,25 +214,26 @@ output     705.9 ps    0 ps
 The layout is timed at SS and FF in one session, with placement
 estimates before global routing and extracted wires after detailed
 routing. After the clock tree the port budgets are read again against
-the tree, as sign-off reads them. The results are given below, in ps
-unless stated otherwise.
+the tree, as sign-off reads them. The results of run S11 are given
+below, in ps unless stated otherwise.
 
 ===============================  ==========  ==========  ==========  ==========
 Figure                           Placement   Clock tree  Global rt.  Routed
 ===============================  ==========  ==========  ==========  ==========
-Setup WNS at SS                  +51.4       +27.2       +6.1        +10.6
+Setup WNS at SS                  +48.9       +20.1       +28.2       +32.1
 Setup TNS at SS                  0           0           0           0
-Hold WNS at SS                   -6.1        +38.2       +38.4       +34.0
-Hold WNS at FF                   -9.3        +18.8       +18.8       +18.6
-Register clock arrival at SS     ideal       257 - 275   257 - 276   257 - 276
-Cells                            23,363      26,690      26,972      26,972
-Utilization of free rows         58.5%       62.9%       63.2%       63.2%
+Hold WNS at SS                   -6.0        +44.6       +42.9       +37.5
+Hold WNS at FF                   -9.3        +18.9       +18.4       +17.0
+Register clock arrival at SS     ideal       264 - 284   262 - 283   265 - 286
+Cells                            23,363      24,141      24,301      24,301
+Utilization of free rows         58.5%       60.3%       60.5%       60.5%
 ===============================  ==========  ==========  ==========  ==========
 
 The flow runs in its own mode, with ``scan_en`` free, so its worst setup
 endpoints are ``SE`` pins reached from ``scan_en`` at the full clock.
-Sign-off holds ``scan_en`` low in func, where setup has 28.6 ps to
-spare at SS, on a path that ends at ``u_fwd_pool.fwd``. Hold is
+Sign-off holds ``scan_en`` low in func, where setup has 47.6 ps to
+spare at SS (run S11), on a path between two entries' target vectors in
+``u_fwd_pool``. Hold is
 repaired with a margin of 20 ps at both corners after the tree, and
 mostly pads scan links, whose ``QN`` to ``SI`` path is a wire.
 
@@ -239,19 +254,19 @@ pin, fed from the net above the nearest register leaf, so the SRAMs are
 clocked with the flops around them. A leaf driver alone, 15 to 35 um
 away, made them up to 70 ps late.
 
-The figures of the routed tree are given below. Arrivals are extracted,
-at SS, with the 5% late derate.
+The figures of the routed tree of run S11 are given below. Arrivals are
+extracted, at SS, with the 5% late derate.
 
 =================================  ==========================
 Figure                             Value
 =================================  ==========================
-Clock buffers                      474, and 4 for the SRAMs
-Insertion delay (tree builder)     248 to 262 ps
-Register clock arrival             257 to 276 ps, median 268
-SRAM clock arrival                 265 to 274 ps
-Register skew                      19 ps
-Largest slew at a register         47 ps
-Hold buffers                       2,884
+Clock buffers                      494, and 4 for the SRAMs
+Insertion delay (tree builder)     257 to 273 ps
+Register clock arrival             265 to 286 ps, median 279
+SRAM clock arrival                 273 to 278 ps
+Register skew                      16 ps
+Largest slew at a register         46 ps
+Hold buffers                       638
 =================================  ==========================
 
 The timer's own skew report reads 300 ps, because it pairs the root
@@ -296,34 +311,29 @@ at SS.
 1.11 Sign-off
 -------------
 
-The routed slice passes every sign-off check except the mutation score
-of its bench. Timing is judged in func, shift and bist at SS, TT and FF
-on freshly extracted wires. The main figures are given below.
+The routed slice of run S11 passes every sign-off check. Timing is
+judged in func, shift and bist at SS, TT and FF on freshly extracted
+wires. The main figures are given below.
 
 ================================  ==============================
 Figure                            Value
 ================================  ==============================
-Worst setup slack, all modes      +28.6 ps
-Worst hold slack, all modes       +18.3 ps
-Clock latency                     245.6 ps
-Clock skew                        17.5 ps
-Port register skew                8.7 ps
-Clock slew                        34.3 ps
-Signal wire length                190,088 um
+Worst setup slack, all modes      +47.6 ps
+Worst hold slack, all modes       +16.4 ps
+Clock latency at SS               254.5 ps
+Clock skew                        18.9 ps
+Port register skew                8.5 ps
+Clock slew                        34.2 ps
+Signal wire length                192,943 um
 Router violations                 0
-Power (bench workload)            18.6 mW, 16.2 mW of it SRAMs
-Static IR drop                    0.32% (limit 0.7%)
-Mutants caught                    16 of 30 (53.3%, at least 85%)
+Power (full-load window)          10.84 mW, 8.00 mW of it SRAMs
+Static IR drop                    0.41% VDD, 0.43% VSS (limit 0.7%)
+Mutants caught                    28 of 30, and 19 of 20 in control
 ================================  ==============================
 
-The SRAMs' Liberty gives each ``fakeram_256x64`` about 2.06 mW at this
-workload, and the 2.0 mW of the specification is added on top of it
-rather than replacing it. The macro power is therefore counted twice,
-and the standard cells take 2.35 mW. The drop stays well inside its
-limit even so.
-
-The mutants that survive lie in the response pool's completion flit,
-the request queue's restart bits, the forward pool's targets, the
-allocation's victim state and the memory BIST. The top's bench drives
-the slice where it stands, and none of its tests observes those
-changes at the slice's ports.
+The SRAMs count the specification's 2.0 mW each, in place of their
+Liberty power, which the sign-off runs read from copies without power
+groups. The standard cells take 2.83 mW, 1.44 mW of it in the clock
+network. The two mutants that survive over all modules are the root
+gate's busy flag held high, which costs only power, and one tracker's
+way flag held valid.

@@ -18,24 +18,23 @@ the top runs in a band. M8 and M9 carry the supply only.
 2.1 Size
 --------
 
-The figures below come from the synthesis and the legal placement of
-the last run (run 14 in section 2.10), and from the routed layout (run
-T9). Slices and SRAMs are counted apart.
+The figures below come from the synthesis, and from the legal placement
+and the routed layout of run T13. Slices and SRAMs are counted apart.
 
 ==================================  ===========  ===========  ===========
 Figure                              Synthesis    Placement    Routed
 ==================================  ===========  ===========  ===========
-Top cells (taps and fill excluded)  38,265       44,847       51,878
+Top cells (taps and fill excluded)  38,265       44,999       47,233
 Flops                               12,527       12,527       12,527
 Clock gates                         704          704          704
-Standard-cell area                  n/a          8,203 um2    8,732 um2
+Standard-cell area                  n/a          8,216 um2    8,426 um2
 ==================================  ===========  ===========  ===========
 
 The limit for the top's netlist is 45,000 logic cells, 1.5 times the
 planned 30,000, so about 6,700 cells (15%) remain. The registers added
 for timing (section 2.8) account for about 1,400 flops of the 12,527.
-The routed count adds the clock tree (1,118 buffers on both clocks),
-6,608 hold buffers and delay cells, and one tie cell for each
+The routed count adds the clock tree (1,146 buffers on both clocks),
+1,915 hold buffers and delay cells, and one tie cell for each
 constant output.
 
 2.2 Outline
@@ -269,15 +268,19 @@ typical view only. The exceptions, each with its reason, are these:
 2.7 Scan
 --------
 
-The top's flops are stitched after global placement by clock and
-location: the ``clk`` flops into chains 20 to 27 and the ``reg_clk``
-flops into chain 28. A flop behind a clock gate counts under the clock
-that feeds the gate. Within a clock the flops are cut into strips of
-equal count from west to east, and each chain runs south through the
-west half of its strip and back north. No chain ends on a
+The top's flops are stitched after global placement by clock, clock
+gate and location: the ``clk`` flops into chains 20 to 27 and the
+``reg_clk`` flops into chain 28. A flop behind a clock gate counts under
+the clock that feeds the gate. Within a clock the flops of each gate
+form a unit, and those of the bands' root gate and of the ungated clock
+are split into units of 10 um square. The units are cut into strips of
+nearly equal count from west to east, each chain runs south through the
+west half of its strip and back north, and within a unit it steps to
+the nearest flop left. So a link crosses between branches of the clock
+tree only where one unit ends, as in the slice. No chain ends on a
 synchronizer's first stage, and each scan output has a buffer of its
-own. The ``clk`` chains hold 1,554 flops each (the last 1,552), under the
-1,600 of the plan, and chain 28 holds 83.
+own. The ``clk`` chains hold 1,543 to 1,561 flops, under the 1,600 of
+the plan, and chain 28 holds 83.
 
 2.8 Registers added for timing
 ------------------------------
@@ -474,11 +477,14 @@ Hold repair may use the delay cells ``HB1xp67`` to ``HB4xp67``, which
 the platform bars as weak. Before the root gate, hold repair added 5,148
 buffers after the tree without them and 3,840 with them, most of them on
 the scan chains. With the root gate it added 5,068. In the routed top
-6,070 of the 6,790 hold buffers drive a scan input, since the chains hop
-between the ungated registers and the gated ones around them. Chains
-that ran through each strip's gated flops before its ungated ones took
-630 fewer at the tree, but raised the global-route overflow tenfold, so
-they were not kept (run T7). Every
+of run T9, 6,070 of the 6,790 hold buffers drove a scan input, since
+chains stitched by location hopped between the branches of the tree
+below different clock gates on almost every link. Chains that ran
+through each strip's gated flops before its ungated ones took 630 fewer
+at the tree, but raised the global-route overflow tenfold, so they were
+not kept (run T7). Chains stitched gate by gate (section 2.7) took the
+hold buffers at the tree from 4,911 to 1,133, and the routed top of run
+T13 has 1,915, of which 945 are on scan links. Every
 constant output port has a tie cell of its own beside its pin (166
 were added), because synthesis ties them all to one net.
 
@@ -542,7 +548,7 @@ flow's incremental routes around them stopped after three passes with
 14 to 18 more edges over than a full route of the repaired netlist
 leaves, so the detailed router now takes its guides from a full route.
 
-The layout kept (run T9) ends global routing with 19 edges over the
+The layout of run T9 ended global routing with 19 edges over the
 reserve, each one track over with free tracks left, at x = 23.4, 45.0
 and 169.3 to 174.4 um in the first 20 um of the north band. Detailed
 routing cleared every violation in five passes (4,024, 925, 286, 93,
@@ -560,10 +566,22 @@ the layout of run T9 was kept. The corner west of slice 0 holds the
 repair buffers of the 532 spill SRAM nets, which all enter the band
 there.
 
+The chains stitched gate by gate (run T13) then took 4,645 cells out of
+the top, most of them from the north band. With the slice views of run
+S9 the trial's global route left 5 edges over, and with those of run
+S11, which the layout now uses, 21: at the corner north-west of slice 0
+(x = 17.7 to 22.8 um), on the M5 pair at 175.1 um and at 185.3 um, in
+the band's lowest 16 um. That is again inside the spread of run G1, so
+fewer cells in the band did not settle the count either. Detailed
+routing cleared every violation in five passes (3,734, 803, 234, 42,
+19, then 0), and no antenna violation was found. The layout of run T13
+replaces that of run T9, because of the cells it saves, at two more
+edges over.
+
 2.13 Results by stage
 ---------------------
 
-Each stage of run T9 was timed at SS and FF with the slices' views of
+Each stage of run T13 was timed at SS and FF with the slices' views of
 that corner and the constraints as sign-off reads them. Placement and the
 tree are timed on estimates, global routing on its routes, and the
 routed stages on extraction. Slack is in ps.
@@ -571,20 +589,20 @@ routed stages on extraction. Slack is in ps.
 =================  =========  =========  =========  =========
 Figure             Tree       Global     Detailed   Final
 =================  =========  =========  =========  =========
-Setup WNS, SS      +12.7      +59.0      +64.9      +64.4
-Setup WNS, FF      +302.7     +298.6     +306.7     +306.5
+Setup WNS, SS      +32.7      +34.1      +46.3      +45.9
+Setup WNS, FF      +311.5     +323.0     +324.4     +324.1
 Setup TNS          0          0          0          0
-Hold WNS, SS       +29.0      +44.5      +47.2      +47.2
-Hold WNS, FF       +18.2      +13.8      +16.5      +16.4
+Hold WNS, SS       +35.2      +38.4      +32.6      +32.5
+Hold WNS, FF       +18.3      +18.6      +15.2      +15.2
 Hold TNS           0          0          0          0
-Top mean, SS       370        369        371        371
-Slice registers    345 to     345 to     346 to     346 to
-at SS              387        388        391        391
-Edges over         n/a        19         n/a        n/a
+Top mean, SS       371        369        368        368
+Slice registers    349 to     348 to     347 to     347 to
+at SS              389        387        388        388
+Edges over         n/a        21         n/a        n/a
 DRC violations     n/a        n/a        0          0
 Antenna faults     n/a        0          0          0
-Top cells          49,257     51,878     51,878     51,878
-Row utilization    39.8%      41.1%      41.1%      41.1%
+Top cells          45,463     47,233     47,233     47,233
+Row utilization    38.8%      39.6%      39.6%      39.6%
 =================  =========  =========  =========  =========
 
 Row utilization counts the standard cells over the rows, which stop

@@ -339,8 +339,9 @@ are captured in the ``reg_clk`` domain one cycle after it rises, before
 7.4 Test
 --------
 
-Scan flops are swapped in after the floorplan and stitched by location
-after global placement. Each slice exports five chains on its own ports.
+Scan flops are swapped in after the floorplan and stitched after global
+placement, the flops of each clock gate together and in order of
+location. Each slice exports five chains on its own ports.
 The top's ``clk`` registers form eight chains and its ``reg_clk`` registers
 a ninth, so no chain mixes clocks. No chain ends on a synchronizer's first
 stage.

@@ -25,15 +25,15 @@ ha_slice,bench_idle_end_ns,13382.3
 ha_slice,bench_idle_start_ns,12206.3
 ha_slice,bench_latency_cycles,11
 ha_slice,bench_requests_per_cycle,1
-ha_slice,cell_area_um2,4554.81
+ha_slice,cell_area_um2,4361.78
 ha_slice,core_area_um2,7206.16
 ha_slice,die_area_um2,11086.3
 ha_slice,excepted_endpoints,0
 ha_slice,exceptions,6
-ha_slice,hold_slack_ns,0.018268
+ha_slice,hold_slack_ns,0.016433
 ha_slice,period_ns,1.1765
-ha_slice,power_mw,10.8331
-ha_slice,setup_slack_ns,0.028604
+ha_slice,power_mw,10.8374
+ha_slice,setup_slack_ns,0.047644
 ha_slice,synth_cells,21514
 ha_slice,timed_endpoints,41244
-ha_slice,wire_length_um,190088
+ha_slice,wire_length_um,192943

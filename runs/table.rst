@@ -52,4 +52,6 @@ S9      ha_slice    sign-off     +28.6      0           +18.3 FF  0         0   
 S10     ha_slice    release      +28.6      0           +18.3 FF  0         0      4,555        ``s10_slice_release``
 T12     creuse_ha   sign-off     +75.8      0           +13.7 FF  19 edges  0      8,732        ``t12_top_signoff``
 C6      both        CI           n/a                                                            ``c6_ci_clean_clone``
+V3      creuse_ha   mutants      n/a                                                            ``v3_survivor_port_traces``
+S11     ha_slice    sign-off     +47.6      0           +16.4 FF  0         0      4,362        ``s11_slice_scan_order``
 ======  ==========  ===========  =========  ==========  ========  ========  =====  ===========  ===========================
