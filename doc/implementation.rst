@@ -154,12 +154,12 @@ units of the western half of its strip and back north through the
 eastern half, from ``scan_in[i]`` to ``scan_out[i]``, and within a unit
 it steps to the nearest flop left. A link inside a gate's branch of the
 tree needs no hold buffer, while one between branches needed 0.58 on
-average (run T12), so chains stitched by location alone carried 2,700 of
-the slice's 2,884 hold buffers. Stitched gate by gate, the slice of run
-S11 has 638 hold buffers, of which 242 are on scan links. The last flop drives its
-``scan_out`` port through a ``BUFx2`` of its own, because its output can
-also feed logic. No chain may end on a synchronizer's first stage (the
-slice has none).
+average (runs S6 and T9), so chains stitched by location alone carried
+2,700 of the slice's 2,884 hold buffers. Stitched gate by gate, the
+slice of run S11 has 638 hold buffers, of which 242 are on scan links.
+The last flop drives its ``scan_out`` port through a ``BUFx2`` of its
+own, because its output can also feed logic. No chain may end on a
+synchronizer's first stage (the slice has none).
 
 Each flop passes its ``QN`` on, so a chain of odd length shows the value
 shifted in inverted at its output. The chains of the current layout are

@@ -4,9 +4,9 @@
 
 # Flops that share a clock gate sit on one branch of the clock tree, so
 # a link between two of them needs no hold buffer. A link between gates
-# crosses branches, and in run T12 such links took 0.58 hold buffers
-# each against 0.01 inside a gate. The chains therefore take the flops
-# gate by gate. A gate's flops form one unit, except at a root gate or
+# crosses branches, and in the layouts of runs S6 and T9 such links took
+# 0.58 hold buffers each against 0.01 inside a gate. The chains
+# therefore take the flops gate by gate. A gate's flops form one unit, except at a root gate or
 # port, whose flops are split into 10 um tiles as the tree's leaves are.
 # The units are cut into vertical strips of nearly equal count, one
 # chain per strip from west to east. Each chain runs south through the
