@@ -227,8 +227,8 @@ and the extraction rules' resistance on M8 and M9, gives 1.60% on VDD and
 1.65% on VSS against the top's share of 1.7%. This is an estimate,
 because the slices draw no current in it and the activity is not the
 workload's. Sign-off, at the saturation workload's power with the slices
-and SRAMs counted, reads 0.68% on VDD and 0.72% on VSS (run T9; 0.53%
-with the M5 pairs at 5.4 um).
+and SRAMs counted, reads 0.72% on VDD and 0.84% on VSS (run T13; 0.68%
+and 0.72% in run T9, and 0.53% there with the M5 pairs at 5.4 um).
 
 2.6 Constraints
 ---------------
@@ -612,21 +612,21 @@ fill cells and the merge of the slices' GDS.
 2.14 Sign-off timing
 --------------------
 
-The routed top of run T9 passes sign-off's timing and electrical checks
-in every mode (func, shift and bist) at SS, TT and FF, with the slices
-and the spill SRAMs timed by their views (runs T11 and T12, which gave
-the same figures). The worst figures are listed below.
+The routed top of run T13 passes sign-off's timing and electrical
+checks in every mode (func, shift and bist) at SS, TT and FF, with the
+slices and the spill SRAMs timed by their views. The worst figures are
+listed below.
 
 ==========================  ========  =====================================
 Item                        Slack     Path
 ==========================  ========  =====================================
-Setup, func at SS           +75.8 ps  release-queue pointer to the parking
-                                      table's blocker flags, slice 2
-Hold, func at SS            +46.5 ps  refusal record of a window to the
-                                      next flop of its scan chain
-Hold, func at FF            +13.7 ps  ``mc_cpl_valid`` to the completion's
-                                      first register
-Setup, shift at SS          +269 ps   register port word to the read
+Setup, func at SS           +65.2 ps  release-queue pointer to a window's
+                                      mode flag, slice 0
+Hold, func at SS            +32.4 ps  ``mesh_req_in_flit`` to the ingress
+                                      register
+Hold, func at FF            +6.5 ps   BIST write data to spill SRAM 1,
+                                      against its 50 ps of hold
+Setup, shift at SS          +284 ps   register port word to the read
                                       register
 ==========================  ========  =====================================
 

@@ -43,7 +43,7 @@ Figure                              S9          S11
 ==================================  ==========  ==========
 Cells, routed                       26,972      24,301
 Hold buffers                        2,884       638
-Hold buffers on scan links          2,781       242
+Buffers on scan links               2,781       242
 Standard-cell area                  4,555 um2   4,362 um2
 Utilization of the free rows        63.2%       60.5%
 Wire length                         190,088 um  192,943 um

@@ -13,18 +13,16 @@ hardened slice `ha_slice` and 18 SRAMs in all.
 ![creuse_ha, routed: four slices in a row, north and south bands, spill SRAMs in the west column](runs/creuse_ha_final.png)
 
 **Status: not signed off.** The slice's whole sign-off run gives
-SIGNOFF PASS, also at the release bars (runs S9 and S10). The top's
-whole run gives SIGNOFF OPEN (run T12): 28 checks pass, and the one that
-fails is the top's mutants, where the bench catches 25 of 30 against a
-bar of 26. The rule of no overflow at global route is also missed at
-the top, by 19 gcell edges. Both are listed below and in
-`signoff/pending`. The top's figures come from its layout built from the
-files of commit `efaea2b` (run T9) and its sign-off at commit `316fd0d`
-(run T12), the slice's from its layout built from the files of
-`a52372b` (its RTL and layout scripts have not changed since) and its
-sign-off at `316fd0d` (runs S9 and S10), and from the runs named in each
-row (`runs/table.rst`). Later commits changed only the records, the
-pending list and the documents.
+SIGNOFF PASS (run S11). The top's whole run gives SIGNOFF OPEN (run
+T13): 28 checks pass, and the one that fails is the top's mutants, where
+the bench catches 25 of 30 against a bar of 26. The rule of no overflow
+at global route is also missed at the top, by 21 gcell edges. Both are
+listed below and in `signoff/pending`. The layouts of both levels were
+built from the files of commit `8c6648d`. The slice's sign-off ran at
+that commit and the top's at `6b99291`, which changed only a report
+script. The remaining figures come from the runs named in each row
+(`runs/table.rst`). Later commits changed only a comment, the records,
+the pending list and the documents.
 
 ## Targets and results
 
@@ -32,26 +30,26 @@ The customer's targets are compared below with the measured figures.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock | 850 MHz (1.1765 ns) at SS 0.63 V 100 C | setup +28.6 ps slice, +75.8 ps top, +24 ps flat | S9, T12, F3 |
-| Hold at SS and FF | no violation | +18.3 ps slice, +13.7 ps top, +14 ps flat (FF) | S9, T12, F3 |
+| Clock | 850 MHz (1.1765 ns) at SS 0.63 V 100 C | setup +47.6 ps slice, +65.2 ps top, +47 ps flat | S11, T13, F4 |
+| Hold at SS and FF | no violation | +16.4 ps slice, +6.5 ps top, +6 ps flat (FF) | S11, T13, F4 |
 | Throughput | one request per cycle at a 95-cycle round trip | 1.0000 requests per cycle | bench `workload` |
 | Latency | at most 12 cycles | 11 cycles | bench `latency` |
-| Cells | about 111,000 | 159,766 routed (4 x 26,972 slice, 51,878 top) | F3 |
+| Cells | about 111,000 | 144,437 routed (4 x 24,301 slice, 47,233 top) | F4 |
 | Request trackers | 16 to 32 | 32 | S1 |
-| SRAMs | 18 | 18 | S9, T12 |
-| SLVT share | at most 28% | 2.6% of the routed block | F3 |
-| Idle cell power | at most 15% of full load | block 8.7% (1.842 of 21.089 mW), slice 7.8% | P4 |
-| Static IR drop at peak | top 1.7%, slice 0.7% | top 0.68% VDD and 0.72% VSS, slice 0.38% | S9, T12 |
-| Static IR drop at 1.25 times peak | 3% a rail, both levels | 1.32% VDD, 1.34% VSS, with maps in `runs/ir_*.png` | T11 |
-| Outline | 1.2:1, channels at most 12 um | 303.91 x 253.26 um (1.200:1), 11.02 um | T9, F3 |
-| Starting utilization | 53% | 51.7% over the core | F3 |
-| Layers | slice M1 to M6, top M1 to M7, M8 and M9 power | as required | S9, T12 |
-| Global-route overflow | none | slice 0, top 19 edges (detailed routing clean) | T9 |
-| DRC, LVS | clean | slice and top clean | S9, T12 |
-| Scan | chains of at most 1,600 flops, flushed | 29 chains, longest 1,555, all flushed on the final netlists | F3 |
-| BIST | passes on the final netlists, fails on a planted fault | slice 2,566 and top 2,569 cycles, no fail; planted stuck bits found | F3, S8, T11 |
-| Mutants | 26 of 30, 14 of 20 | slice 28 and 19 (27 and 18 by the top's bench alone, as a release counts), top 25 and 19 | S9, S10, T12 |
-| Coverage | 90% of lines and branches | top 100% and 99.44%, slice 100% and 99.64% | T12, S9 |
+| SRAMs | 18 | 18 | S11, T13 |
+| SLVT share | at most 28% | 1.9% of the routed block | F4 |
+| Idle cell power | at most 15% of full load | block 8.7% (1.852 of 21.187 mW), slice 7.2% | F4 |
+| Static IR drop at peak | top 1.7%, slice 0.7% | top 0.72% VDD and 0.84% VSS, slice 0.41% and 0.43% | S11, T13 |
+| Static IR drop at 1.25 times peak | 3% a rail, both levels | 1.41% VDD, 1.59% VSS, with maps in `runs/ir_*.png` | F4 |
+| Outline | 1.2:1, channels at most 12 um | 303.91 x 253.26 um (1.200:1), 11.02 um | T13, F4 |
+| Starting utilization | 53% | 51.7% over the core | F4 |
+| Layers | slice M1 to M6, top M1 to M7, M8 and M9 power | as required | S11, T13 |
+| Global-route overflow | none | slice 0, top 21 edges (detailed routing clean; 19 in run T9) | S11, T13 |
+| DRC, LVS | clean | slice and top clean | S11, T13 |
+| Scan | chains of at most 1,600 flops, flushed | 29 chains, longest 1,561, all flushed on the final netlists | F4 |
+| BIST | passes on the final netlists, fails on a planted fault | slice 2,566 and top 2,569 cycles, no fail; planted stuck bits found | F4, S8, T11 |
+| Mutants | 26 of 30, 14 of 20 | slice 28 and 19 (27 and 18 by the top's bench alone, as a release counts), top 25 and 19 | S11, S10, T13 |
+| Coverage | 90% of lines and branches | top 100% and 99.44%, slice 100% and 99.64% | T13, S11 |
 
 ## What is closed and what is open
 
@@ -62,7 +60,9 @@ chains, clock gates (a root gate in each slice and one for the top's
 bands) and a bump-fed grid, the slice's whole sign-off, also at the
 release bars, and the top's timing, electrical, clock, crossing, power,
 IR, DRC, LVS, equivalence and gate-level checks in every mode and
-corner. The project's own
+corner. The scan chains are stitched by clock gate, which took the
+block's hold buffers from 18,326 to 4,467 (runs S11 and T13). The
+project's own
 checks pass on the final netlists: the four-state reset run, the scan
 flush through all 29 chains, BIST, flat timing across the hierarchy,
 SLVT share, idle against full-load power, the drop maps at 1.25 times
@@ -70,21 +70,26 @@ peak, and the floorplan targets.
 
 Open, each with its figure in `signoff/pending`:
 
-- the top's mutants, 25 of 30 against 26 (runs T11 and T12). The five
+- the top's mutants, 25 of 30 against 26 (runs T11 to T13). The five
   survivors change nothing at the ports in any legal test: one changes
   slice 0's ready only when BIST starts in the last cycle of the
   directory clear, after which no credit is ever returned, one moves a
   free flag in a cycle that the pipeline's stall rules out, one needs
   2^26 parity events, one only keeps a slice's clock gate open, and one
-  drops a wake term that matters only while the gate is open anyway;
-- 19 gcell edges over the reserve at the top's global route, each one
+  drops a wake term that matters only while the gate is open anyway.
+  With each of them switched on, every output port of the twelve bench
+  runs is the same as without it in every cycle (run V3);
+- 21 gcell edges over the reserve at the top's global route, each one
   track over with free tracks left, which detailed routing clears
-  (run T9). Placement density, the clock tree's routing rule, chain
+  (run T13). Placement density, the clock tree's routing rule, chain
   order, a sparser M5 grid in the bands and a full route after repair
-  were tried; the last two brought it down from 70. Cuts in the M5
-  straps over the hot columns, cell padding and closer west pins then
-  gave between 7 and 148 edges with no dependable trend (run G1), so
-  the layout of run T9 was kept.
+  were tried; the last two brought it down from 70 to 19 (run T9). Cuts
+  in the M5 straps over the hot columns, cell padding and closer west
+  pins then gave between 7 and 148 edges with no dependable trend (run
+  G1). Chains stitched by clock gate took 4,645 cells out of the top,
+  most of them hold buffers in the north band, and gave 5 edges with the
+  older slice views and 21 with the current ones (run T13), which was
+  kept for the cells it saves.
 
 The slice met its mutant bars only with its own bench until run V2.
 The top's bench, which a release counts for the slice, now catches 27 of
