@@ -57,4 +57,5 @@ S11     ha_slice    sign-off     +47.6      0           +16.4 FF  0         0   
 T13     creuse_ha   sign-off     +65.2      0           +6.5 FF   21 edges  0      8,426        ``t13_top_scan_order``
 C7      both        CI           n/a                                                            ``c7_ci_clean_clone``
 F4      both        own checks   +47 flat   0           +6 FF                                       ``f4_final_own_checks``
+S12     ha_slice    release      +47.6      0           +16.4 FF  0         0      4,362        ``s12_slice_release``
 ======  ==========  ===========  =========  ==========  ========  ========  =====  ===========  ===========================

@@ -13,16 +13,18 @@ hardened slice `ha_slice` and 18 SRAMs in all.
 ![creuse_ha, routed: four slices in a row, north and south bands, spill SRAMs in the west column](runs/creuse_ha_final.png)
 
 **Status: not signed off.** The slice's whole sign-off run gives
-SIGNOFF PASS (run S11). The top's whole run gives SIGNOFF OPEN (run
-T13): 28 checks pass, and the one that fails is the top's mutants, where
-the bench catches 25 of 30 against a bar of 26. The rule of no overflow
-at global route is also missed at the top, by 21 gcell edges. Both are
-listed below and in `signoff/pending`. The layouts of both levels were
-built from the files of commit `8c6648d`. The slice's sign-off ran at
-that commit and the top's at `6b99291`, which changed only a report
-script. The remaining figures come from the runs named in each row
-(`runs/table.rst`). Later commits changed only a comment, the records,
-the pending list and the documents.
+SIGNOFF PASS, also at the release bars (runs S11 and S12). The top's
+whole run gives SIGNOFF OPEN (run T13): 28 checks pass, and the one that
+fails is the top's mutants, where the bench catches 25 of 30 against a
+bar of 26. The rule of no overflow at global route is also missed at
+the top, by 21 gcell edges. Both are listed below and in
+`signoff/pending`. The layouts of both levels were built from the files
+of commit `8c6648d`. The slice's sign-off ran at that commit and its
+release run at `918ff9c`, and the top's sign-off at `6b99291`; the
+commits between changed only a report script, a comment and documents.
+The remaining figures come from the runs named in each row
+(`runs/table.rst`). Later commits changed only the records, the pending
+list and the documents.
 
 ## Targets and results
 
@@ -48,7 +50,7 @@ The customer's targets are compared below with the measured figures.
 | DRC, LVS | clean | slice and top clean | S11, T13 |
 | Scan | chains of at most 1,600 flops, flushed | 29 chains, longest 1,561, all flushed on the final netlists | F4 |
 | BIST | passes on the final netlists, fails on a planted fault | slice 2,566 and top 2,569 cycles, no fail; planted stuck bits found | F4, S8, T11 |
-| Mutants | 26 of 30, 14 of 20 | slice 28 and 19 (27 and 18 by the top's bench alone, as a release counts), top 25 and 19 | S11, S10, T13 |
+| Mutants | 26 of 30, 14 of 20 | slice 28 and 19 (27 and 18 by the top's bench alone, as a release counts), top 25 and 19 | S11, S12, T13 |
 | Coverage | 90% of lines and branches | top 100% and 99.44%, slice 100% and 99.64% | T13, S11 |
 
 ## What is closed and what is open
@@ -94,7 +96,7 @@ Open, each with its figure in `signoff/pending`:
 The slice met its mutant bars only with its own bench until run V2.
 The top's bench, which a release counts for the slice, now catches 27 of
 30 and 18 of 20 of the slice's mutants on its own, and the slice passes
-its sign-off at the release bars (run S10).
+its sign-off at the release bars (runs S10 and S12).
 
 ## RTL freeze and outline
 
