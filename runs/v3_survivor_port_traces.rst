@@ -44,8 +44,9 @@ reaches the top only as the slice's pool status, one cycle late. That
 status decides when a request refused for a full pool is offered again,
 and a wrong value only offers it once more, to be refused again. The
 outcome is the same and only its timing moves, which the specification
-leaves free. The other five change no port under any input sequence
-that the interface allows, for the reasons given in the pending list.
+leaves free. Mutant 10 shows only after 2^26 parity errors, and the
+other four change no port under any input sequence that the interface
+allows, for the reasons given in the pending list.
 
 The scratch build was not committed, since it reads the sign-off
 command's own intermediate files. The mutants stay a listed miss at 25
