@@ -396,6 +396,7 @@ Run  Change                                                 Synth   Placed  WNS 
 13   root clock gate of the bands, busy terms               38,072  44,937  -162.3    -0.70     9.2
      combinational
 14   each unit's busy flag registered                       38,265  45,078  -147.7    -8.01     9.4
+15   chains stitched by clock gate, slice of run S11        38,265  44,999  -75.7     -0.26     9.4
 ===  =====================================================  ======  ======  ========  ========  =====
 
 Run 2 failed because the boxes put the whole distance from each slice
@@ -419,8 +420,11 @@ Run 14 registers each unit's busy flag beside the unit, which leaves
 only the slices' pulses on long paths into the enable and tail flops
 (-148 ps on ``parity_error`` of slice 0, through the placer's weak slew
 buffers). Repair after the tree met these paths (+46.7 ps, section
-2.13), and run 14 is the layout (run T7). Its one miss is the SRAM read path above, which the tree
-mends.
+2.13), and run 14 is the layout (run T7). Its one miss is the SRAM read
+path above, which the tree mends. Run 15 is the layout of run T13. Its
+worst placed paths are again the slices' pulses into the enable and
+tail flops (-75.7 ps from slice 1's ``mem_req_valid``), which the tree's
+repair meets.
 
 2.11 Clock tree
 ---------------
