@@ -254,8 +254,11 @@ that starts in the last cycle of the directory clear, a term of slice
 wake. Bit 26 of the parity counter shows only after 2^26 parity errors,
 which no run of the bench's length reaches. The fifth, a free flag one
 cycle late, can only delay the replay of a request refused for a full
-pool, whose timing the interface leaves free. They stay listed as a
-miss.
+pool, whose timing the interface leaves free. The check would set
+aside a mutant that a proof shows to change no output, but on this top
+its proofs stop undecided at CPU limits that its patience setting does
+not raise, so the miss is listed as a fault of the command, with run V3
+as the project's check in its place.
 
 The crossings listed for the block are the register request and done
 levels through ``cdc_sync`` with their held address and data

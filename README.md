@@ -16,15 +16,17 @@ hardened slice `ha_slice` and 18 SRAMs in all.
 SIGNOFF PASS, also at the release bars (runs S11 and S12). The top's
 whole run gives SIGNOFF OPEN (run T13): 28 checks pass, and the one that
 fails is the top's mutants, where the bench catches 25 of 30 against a
-bar of 26. The rule of no overflow at global route is also missed at
-the top, by 21 gcell edges. Both are listed below and in
-`signoff/pending`. The layouts of both levels were built from the files
-of commit `8c6648d`. The slice's sign-off ran at that commit and its
-release run at `918ff9c`, and the top's sign-off at `6b99291`; the
-commits between changed only a report script, a comment and documents.
-The remaining figures come from the runs named in each row
-(`runs/table.rst`). Later commits changed only the records, the pending
-list and the documents.
+bar of 26 and the command's proofs, which would set aside mutants that
+change no output, stop at time limits that its own setting for large
+designs does not raise (a `tool:` row, below). The rule of no overflow
+at global route is also missed at the top, by 21 gcell edges. Both are
+listed below and in `signoff/pending`. The layouts of both levels were
+built from the files of commit `8c6648d`. The slice's sign-off ran at
+that commit and its release run at `918ff9c`, and the top's sign-off at
+`6b99291`; the commits between changed only a report script, a comment
+and documents. The remaining figures come from the runs named in each
+row (`runs/table.rst`). Later commits changed only the records, the
+pending list and the documents.
 
 ## Targets and results
 
@@ -72,15 +74,21 @@ peak, and the floorplan targets.
 
 Open, each with its figure in `signoff/pending`:
 
-- the top's mutants, 25 of 30 against 26 (runs T11 to T13). The five
-  survivors change nothing at the ports in any legal test: one changes
-  slice 0's ready only when BIST starts in the last cycle of the
-  directory clear, after which no credit is ever returned, one moves a
-  free flag in a cycle that the pipeline's stall rules out, one needs
-  2^26 parity events, one only keeps a slice's clock gate open, and one
-  drops a wake term that matters only while the gate is open anyway.
-  With each of them switched on, every output port of the twelve bench
-  runs is the same as without it in every cycle (run V3);
+- the top's mutants, 25 of 30 against 26 (runs T11 to T13), listed as
+  a fault of the sign-off command (a `tool:` row). The check sets aside
+  a mutant that a proof shows to change no output, but its proofs keep
+  CPU limits of 20 and 60 s that its `patience` setting does not
+  multiply, although its help says that setting multiplies every
+  time-out (run T12), and on this top the proofs of all survivors stop
+  undecided. Two survivors only keep a slice's clock gate open or drop
+  a redundant term of the bands' wake, the kind that a finished proof
+  would be expected to set aside. Of the other three, one changes slice
+  0's ready only when BIST starts in the last cycle of the directory
+  clear, after which no credit is ever returned, one moves the slice's
+  pool status by a cycle, which only retimes the replay of a refused
+  request, and one needs 2^26 parity events. The project's own check in
+  its place: with each survivor switched on, every output port of the
+  twelve bench runs is the same as without it in every cycle (run V3);
 - 21 gcell edges over the reserve at the top's global route, each one
   track over with free tracks left, which detailed routing clears
   (run T13). Placement density, the clock tree's routing rule, chain
