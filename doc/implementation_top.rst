@@ -443,38 +443,39 @@ after it, each through a buffer of its own. The port delays are read
 again once the tree exists, so that they count from the mean arrival at
 the top's registers.
 
-The tree is summarized below.
+The tree of run T13 is summarized below.
 
 ==========================  ==================  ================
 Figure                      ``clk``             ``reg_clk``
 ==========================  ==================  ================
 Sinks                       12,446              85
-Buffers                     1,005               17
-Levels                      10                  5
-Largest slew at a register  45 ps               18 ps
-Wire                        36.7 mm             0.51 mm
+Buffers                     1,111               33
+Levels                      11                  9
+Largest slew at a register  37 ps               21 ps
+Wire                        38.1 mm             0.56 mm
 ==========================  ==================  ================
 
 The slices' registers see the pin's arrival plus the insertion that
-their views give (216 to 254 ps at SS and 133 to 158 ps at FF, for the
-slew at the pin). The routed arrivals are listed below, in ps.
+their views give (230 to 264 ps at SS and 140 to 162 ps at FF, for the
+slew at the pin). The routed arrivals of run T13 are listed below, in
+ps.
 
 ==========================  ===================  ===================
 Registers                   SS                   FF
 ==========================  ===================  ===================
-Top, least to most          327 to 363           176 to 219
-Top, mean                   345                  196
-Slice clock pins            100 to 102           56 to 59
-Slice registers             324 to 361           192 to 218
+Top, least to most          351 to 387           203 to 233
+Top, mean                   368                  218
+Slice clock pins            117 to 123           64 to 70
+Slice registers             347 to 388           204 to 232
 ==========================  ===================  ===================
 
-Every register of a slice is thus clocked within 22 ps of the top's
+Every register of a slice is thus clocked within 21 ps of the top's
 mean, at both corners.
 
 The column has no rows, so each SRAM's clock buffer is placed in the
 nearest row and drives a long wire to its pin. The upper SRAM is then
-clocked 47 ps after the registers' mean at SS and the lower one 133 ps
-after it. Timing is met, because the read data has time to spare, and
+clocked 27 ps after the registers' mean at SS and the lower one 98 ps
+after it (run T13). Timing is met, because the read data has time to spare, and
 hold at the SRAM inputs is padded by repair.
 
 Hold repair may use the delay cells ``HB1xp67`` to ``HB4xp67``, which
