@@ -305,8 +305,9 @@ database, with extracted wires and the tree's own latency, because with
 several corners loaded every view takes the slow clock-to-output. The
 SDC leaves out ``set_driving_cell`` for the views, because the top's own
 cells drive the slice's inputs. At the smallest load of its table, the
-first clock-to-output arc reads 216 ps at FF, 279 ps at TT and 391 ps
-at SS.
+first clock-to-output arc (``bist_done``) of the views of run S11 reads
+214 ps at FF, 276 ps at TT and 386 ps at SS, so the fast view does not
+carry the slow corner's delays.
 
 1.11 Sign-off
 -------------
