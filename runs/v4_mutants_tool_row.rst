@@ -10,7 +10,7 @@ The proofs that set aside a mutant with no effect on any output ran, in
 run T13 as in run T12 with ``patience = 4``, under CPU limits of 20 s
 (equivalence) and 60 s (the analysis of survivors), and the logs of all
 six survivors' proofs end without a result. Of the 50 proofs, three
-finished, each finding a difference in well under a second; 47 stopped
+finished, each finding a difference, and 47 stopped
 at the limit. The command's help says that ``patience`` multiplies every
 tool's time-out, which these limits did not follow, so the top's mutant
 miss was listed as a fault of the command (``tool:``), with run V3 as
