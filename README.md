@@ -25,8 +25,8 @@ built from the files of commit `8c6648d`. The slice's sign-off ran at
 that commit and its release run at `918ff9c`, and the top's sign-off at
 `6b99291`; the commits between changed only a report script, a comment
 and documents. The remaining figures come from the runs named in each
-row (`runs/table.rst`). Later commits changed only the records, the
-pending list and the documents.
+row (`runs/table.rst`). Later commits changed only CI's core count,
+the records, the pending list and the documents.
 
 ## Targets and results
 
@@ -66,11 +66,10 @@ release bars, and the top's timing, electrical, clock, crossing, power,
 IR, DRC, LVS, equivalence and gate-level checks in every mode and
 corner. The scan chains are stitched by clock gate, which took the
 block's hold buffers from 18,326 to 4,467 (runs S11 and T13). The
-project's own
-checks pass on the final netlists: the four-state reset run, the scan
-flush through all 29 chains, BIST, flat timing across the hierarchy,
-SLVT share, idle against full-load power, the drop maps at 1.25 times
-peak, and the floorplan targets.
+project's own checks pass on the final netlists (run F4): the
+four-state reset run, the scan flush through all 29 chains, BIST, flat
+timing across the hierarchy, SLVT share, idle against full-load power,
+the drop maps at 1.25 times peak, and the floorplan targets.
 
 Open, each with its figure in `signoff/pending`:
 
