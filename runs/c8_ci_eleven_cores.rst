@@ -13,7 +13,7 @@ four that the layout steps use, where the machine has twelve or more
 (commit ``e3c9fa0``). On this machine of fifteen that is eleven, so
 eleven and four threads run side by side while the layout steps last.
 
-The repository at commit ``67d52d4`` was cloned into an empty folder
+The repository at commit ``e3c9fa0`` was cloned into an empty folder
 and ``.ci/run`` was run there with an empty home folder, alone on the
 machine. It exited with status 0 after 937 s::
 
