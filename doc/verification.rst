@@ -9,10 +9,10 @@ Creuse-HA verification plan
 1. Design
 =========
 
-Creuse-HA is verified at its ports. The self-checking testbench drives
+Creuse-HA is tested at its ports. The self-checking testbench drives
 ``creuse_ha`` through the mesh, memory and register ports, and each
 message that leaves the block is compared with a reference model written
-from the Creuse-HA interface. The hardened slice is verified inside the
+from the Creuse-HA interface. The hardened slice is tested inside the
 block and by the sign-off checks of its level. Two Murphi models check
 the protocol and the slice pipeline ahead of the RTL.
 
