@@ -60,4 +60,5 @@ F4      both        own checks   +47 flat   0           +6 FF                   
 S12     ha_slice    release      +47.6      0           +16.4 FF  0         0      4,362        ``s12_slice_release``
 V4      creuse_ha   mutants      n/a                                                            ``v4_mutants_tool_row``
 C8      both        CI           n/a                                                            ``c8_ci_eleven_cores``
+V5      creuse_ha   mutants      n/a                                                            ``v5_mutants_patience_retry``
 ======  ==========  ===========  =========  ==========  ========  ========  =====  ===========  ===========================

@@ -78,8 +78,8 @@ Open, each with its figure in `signoff/pending`:
   a mutant that a proof shows to change no output, but its proofs keep
   CPU limits of 20 and 60 s that its `patience` setting does not
   multiply, although its help says that setting multiplies every
-  time-out (run T12), and on this top the proofs of all survivors stop
-  undecided. Two survivors only keep a slice's clock gate open or drop
+  time-out (run T12, tried again in run V5), and on this top the proofs
+  of all survivors stop undecided. Two survivors only keep a slice's clock gate open or drop
   a redundant term of the bands' wake, the kind that a finished proof
   would be expected to set aside. Of the other three, one changes slice
   0's ready only when BIST starts in the last cycle of the directory
