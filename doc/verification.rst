@@ -257,7 +257,7 @@ cycle late, can only delay the replay of a request refused for a full
 pool, whose timing the interface leaves free. The check would set
 aside a mutant that a proof shows to change no output, but on this top
 its proofs stop undecided at CPU limits that its patience setting does
-not raise, so the miss is listed as a fault of the command, with run V3
+not raise (runs T12 and V5), so the miss is listed as a fault of the command, with run V3
 as the project's check in its place.
 
 The crossings listed for the block are the register request and done
