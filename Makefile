@@ -66,7 +66,20 @@ SYNTH_DIR = $(BUILD)/synth/$(LEVEL)
 
 synth:
 	$(call run_synthesis,$(LEVEL),$($(LEVEL)_FILES),$($(LEVEL)_BLACKBOXES),$($(LEVEL)_MACRO_LIBS),$($(LEVEL)_SDC),$(SYNTH_DIR),$($(LEVEL)_RESETS))
+	sha256sum $(call synth_inputs,$(LEVEL)) > $(SYNTH_DIR)/inputs.sha256
 	@$(MAKE) --no-print-directory synth-summary LEVEL=$(LEVEL)
+
+# Inputs of a level's synthesis. The top's includes the slice's timing
+# view once it exists, so a netlist synthesized before the slice's
+# latest view is refused by the placement below.
+synth_inputs = $($(1)_FILES) $($(1)_MACRO_LIBS) $($(1)_SDC)
+
+# $(call synth_current,LEVEL): stop unless the netlist was synthesized
+# from the inputs as they are now
+define synth_current
+	@sha256sum $(call synth_inputs,$(1)) | cmp -s - $(BUILD)/synth/$(1)/inputs.sha256 || \
+	  { echo "the $(1) netlist is older than its inputs: make synth LEVEL=$(1)"; exit 1; }
+endef
 
 synth-summary:
 	@tclsh flow/common/netlist_summary.tcl $(SYNTH_DIR)/$(LEVEL).v $(LEVEL) | tee $(SYNTH_DIR)/summary.txt
@@ -80,6 +93,7 @@ SLICE_RESULTS := $(SLICE_WORK)/results/asap7/ha_slice/base
 SLICE_NETLIST := $(BUILD)/synth/ha_slice/ha_slice.v
 
 place-slice: clean-slice
+	$(call synth_current,ha_slice)
 	mkdir -p $(SLICE_RESULTS)
 	cp $(SLICE_NETLIST) $(SLICE_RESULTS)/1_2_yosys.v
 	cp $(ha_slice_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc

@@ -31,6 +31,7 @@ top-bumps:
 # first, because make takes the flow's own netlist database as up to
 # date while it exists.
 place-top: clean-top
+	$(call synth_current,creuse_ha)
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	cp $(creuse_ha_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
