@@ -109,6 +109,13 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# The band corner's partial blockages go with them
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # The new scan nets need a first estimate before resizing
 estimate_parasitics -placement
 write_stage_def 3_3_place_gp

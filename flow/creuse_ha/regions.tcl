@@ -389,3 +389,37 @@ foreach inst [$block getInsts] {
   utl::info FLW 125 [format "%s pin strip %.1f to %.1f um" [$inst getName] \
     [ord::dbu_to_microns [expr {[$box xMin] + $low}]] [ord::dbu_to_microns [expr {[$box xMin] + $high}]]]
 }
+
+# ---------------------------------------------------------------------
+# Band corner over the spill column
+# ---------------------------------------------------------------------
+
+# The spill SRAMs' 532 nets enter the north band at its west end, where
+# the spill store sits beside them. Left to the global density, that
+# corner filled to 66% after repair, and global routing ended 307 gcell
+# edges over the reserve there (run R1). Partial blockages hold the
+# lowest rows of the band to a lower density there, in two steps so that
+# the displaced cells do not pile up against one edge. They guide global
+# placement only and are taken off with the regions.
+set corner_rows 60
+set corner_steps {16.0 45.0 38.0 55.0}
+set column_edge ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ha_slice"} {
+    set west [ord::dbu_to_microns [[$inst getBBox] xMin]]
+    set column_edge [expr {$column_edge eq "" ? $west : min($column_edge, $west)}]
+  }
+}
+set corner_low  [lindex [lindex [dict get $bands north] 0] 1]
+set corner_high [expr {$corner_low + $corner_rows * $outline::row_height}]
+set corner_west [ord::dbu_to_microns [$core xMin]]
+foreach {reach density} $corner_steps {
+  set corner_east [expr {$column_edge + $reach}]
+  set partial [odb::dbBlockage_create $block [ord::microns_to_dbu $corner_west] [ord::microns_to_dbu $corner_low] \
+    [ord::microns_to_dbu $corner_east] [ord::microns_to_dbu $corner_high]]
+  $partial setMaxDensity $density
+  $partial setSoft
+  utl::info FLW 126 [format "band corner %.1f to %.1f um, %.1f to %.1f um, at most %.0f%%" \
+    $corner_west $corner_east $corner_low $corner_high $density]
+  set corner_west $corner_east
+}
