@@ -183,6 +183,16 @@ slice takes about 200 wires through that edge, and with cells up to it
 global routing ran over the capacity of the first rows. The strips are
 soft, so repair and hold buffers can still be placed in them.
 
+The spill SRAMs' 532 nets enter the north band at its west end, where
+the spill store sits beside them. Global placement holds the band's
+lowest 60 rows (16.2 um) there to at most 45% of their area from the
+west edge to 16 um past the column, and to 55% for a further 22 um,
+through two partial blockages that are removed with the regions. The
+second step keeps the displaced cells from piling up against the edge
+of the first. Without them the corner filled to 66% after repair, and
+global routing ended 307 gcell edges over the reserve, nearly all of
+them there (run R1).
+
 Only the SRAMs stay in the column. The logic that works with them sits
 in the north band, where the spill data goes, and registers beside the
 SRAMs take the crossing to the far slices (section 2.8). The register
