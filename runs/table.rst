@@ -61,4 +61,5 @@ S12     ha_slice    release      +47.6      0           +16.4 FF  0         0   
 V4      creuse_ha   mutants      n/a                                                            ``v4_mutants_tool_row``
 C8      both        CI           n/a                                                            ``c8_ci_eleven_cores``
 V5      creuse_ha   mutants      n/a                                                            ``v5_mutants_patience_retry``
+R1      both        sign-off     +56.4      0           +1.4 FF   307 edges 0      8,727        ``r1_clean_rebuild``
 ======  ==========  ===========  =========  ==========  ========  ========  =====  ===========  ===========================
