@@ -109,7 +109,8 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
-# The band corner's partial blockages go with them
+# The partial blockages at the band corner and between the pin strips
+# go with them
 foreach blockage [$block getBlockages] {
   if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
     odb::dbBlockage_destroy $blockage

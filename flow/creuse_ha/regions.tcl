@@ -357,6 +357,7 @@ utl::info FLW 124 "gates joined by connection: $added, glue sent north: $left"
 # along the first rows over the pins, so global placement keeps a strip
 # of rows there free. Buffers may still be legalized into it.
 set strip_height [expr {12 * $outline::row_height}]
+set pin_strips {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getName] ne "ha_slice"} {
@@ -386,8 +387,34 @@ foreach inst [$block getInsts] {
   set blockage [odb::dbBlockage_create $block [expr {[$box xMin] + $low - $margin}] [$box yMax] \
     [expr {[$box xMin] + $high + $margin}] [expr {[$box yMax] + [ord::microns_to_dbu $strip_height]}]]
   $blockage setSoft
+  lappend pin_strips [list [expr {[$box xMin] + $low - $margin}] [expr {[$box xMin] + $high + $margin}] [$box yMax]]
   utl::info FLW 125 [format "%s pin strip %.1f to %.1f um" [$inst getName] \
     [ord::dbu_to_microns [expr {[$box xMin] + $low}]] [ord::dbu_to_microns [expr {[$box xMin] + $high}]]]
+}
+
+# ---------------------------------------------------------------------
+# Gaps between the pin strips
+# ---------------------------------------------------------------------
+
+# Between one slice's pin strip and the next, over each channel, the
+# steering's registers for the two slices gathered in the band's lowest
+# rows at 70% to 85% of their area, and global routing ended one track
+# over on the lower horizontal layers there (run R2). A partial blockage
+# holds those rows to a lower density, for global placement only; it is
+# taken off with the regions.
+set gap_rows 24
+set gap_density 50.0
+set pin_strips [lsort -integer -index 0 $pin_strips]
+for {set i 0} {$i < [llength $pin_strips] - 1} {incr i} {
+  lassign [lindex $pin_strips $i] - west_end gap_low
+  lassign [lindex $pin_strips [expr {$i + 1}]] east_end
+  set gap_high [expr {$gap_low + [ord::microns_to_dbu [expr {$gap_rows * $outline::row_height}]]}]
+  set partial [odb::dbBlockage_create $block $west_end $gap_low $east_end $gap_high]
+  $partial setMaxDensity $gap_density
+  $partial setSoft
+  utl::info FLW 127 [format "strip gap %.1f to %.1f um, %.1f to %.1f um, at most %.0f%%" \
+    [ord::dbu_to_microns $west_end] [ord::dbu_to_microns $east_end] \
+    [ord::dbu_to_microns $gap_low] [ord::dbu_to_microns $gap_high] $gap_density]
 }
 
 # ---------------------------------------------------------------------
