@@ -19,22 +19,22 @@ the top runs in a band. M8 and M9 carry the supply only.
 --------
 
 The figures below come from the synthesis, and from the legal placement
-and the routed layout of run T13. Slices and SRAMs are counted apart.
+and the routed layout of run R3. Slices and SRAMs are counted apart.
 
 ==================================  ===========  ===========  ===========
 Figure                              Synthesis    Placement    Routed
 ==================================  ===========  ===========  ===========
-Top cells (taps and fill excluded)  38,265       44,999       47,233
+Top cells (taps and fill excluded)  38,099       46,278       46,918
 Flops                               12,527       12,527       12,527
 Clock gates                         704          704          704
-Standard-cell area                  n/a          8,216 um2    8,426 um2
+Standard-cell area                  n/a          8,424 um2    8,403 um2
 ==================================  ===========  ===========  ===========
 
 The limit for the top's netlist is 45,000 logic cells, 1.5 times the
-planned 30,000, so about 6,700 cells (15%) remain. The registers added
+planned 30,000, so about 6,900 cells (15%) remain. The registers added
 for timing (section 2.8) account for about 1,400 flops of the 12,527.
-The routed count adds the clock tree (1,146 buffers on both clocks),
-1,915 hold buffers and delay cells, and one tie cell for each
+The routed count adds the clock tree (1,226 buffers on both clocks),
+1,576 hold buffers and delay cells, and one tie cell for each
 constant output.
 
 2.2 Outline
@@ -193,6 +193,13 @@ of the first. Without them the corner filled to 66% after repair, and
 global routing ended 307 gcell edges over the reserve, nearly all of
 them there (run R1).
 
+A third partial blockage over each channel holds the band's lowest 24
+rows (6.48 um), between one slice's pin strip and the next, to at most
+50%. The steering's registers for the two slices beside a channel
+gathered there at up to 80% of the area, and their wires to both
+slices' pins left global routing 5 edges over the reserve above
+channel 0 (run R2).
+
 Only the SRAMs stay in the column. The logic that works with them sits
 in the north band, where the spill data goes, and registers beside the
 SRAMs take the crossing to the far slices (section 2.8). The register
@@ -233,12 +240,13 @@ to the rails cut the M4 tracks of the bands (section 2.12).
 
 Both rails pass the connectivity check. The flow's own static analysis,
 with the bumps as sources, the top's cells alone at the default activity
-and the extraction rules' resistance on M8 and M9, gives 1.60% on VDD and
-1.65% on VSS against the top's share of 1.7%. This is an estimate,
+and the extraction rules' resistance on M8 and M9, gives 0.40% on VDD and
+0.44% on VSS at the placement of run R3, against the top's share of 1.7%. This is an estimate,
 because the slices draw no current in it and the activity is not the
 workload's. Sign-off, at the saturation workload's power with the slices
-and SRAMs counted, reads 0.72% on VDD and 0.84% on VSS (run T13; 0.68%
-and 0.72% in run T9, and 0.53% there with the M5 pairs at 5.4 um).
+and SRAMs counted, reads 0.60% on VDD and 0.65% on VSS (run R3; 0.72%
+and 0.84% in run T13, 0.68% and 0.72% in run T9, and 0.53% there with
+the M5 pairs at 5.4 um).
 
 2.6 Constraints
 ---------------
@@ -407,6 +415,9 @@ Run  Change                                                 Synth   Placed  WNS 
      combinational
 14   each unit's busy flag registered                       38,265  45,078  -147.7    -8.01     9.4
 15   chains stitched by clock gate, slice of run S11        38,265  44,999  -75.7     -0.26     9.4
+16   netlist synthesized from the slice views of run S11,   38,099  45,721  -452.9    -7.32     11.4
+     band corner thinned
+17   rows between the pin strips thinned                    38,099  46,278  -403.7    -2.16     10.4
 ===  =====================================================  ======  ======  ========  ========  =====
 
 Run 2 failed because the boxes put the whole distance from each slice
@@ -436,6 +447,17 @@ worst placed paths are again the slices' pulses into the enable and
 tail flops (-75.7 ps from slice 1's ``mem_req_valid``), which the tree's
 repair meets.
 
+Runs 16 and 17 are the layouts of runs R2 and R3. Run T13 had been
+placed from a netlist synthesized before the slice views of run S11
+existed, and the netlist that the committed files give has 166 fewer
+cells and more SLVT cells (run R1). Its placed slack is far outside the
+59 ps that the trial netlist aimed at. The worst paths again run from
+the slices' pulses into the bands' enable and tail flops (-403.7 ps from
+slice 3's ``retire[9]`` in run 17), through the placer's slew buffers,
+three of which take 156 to 173 ps each on these wires. Repair after the
+tree meets them (+10.2 ps at the tree and +74.7 ps at global route,
+section 2.13), but placement no longer gives a fair estimate of them.
+
 2.11 Clock tree
 ---------------
 
@@ -453,39 +475,39 @@ after it, each through a buffer of its own. The port delays are read
 again once the tree exists, so that they count from the mean arrival at
 the top's registers.
 
-The tree of run T13 is summarized below.
+The tree of run R3 is summarized below, as the tree builder reports it.
 
 ==========================  ==================  ================
 Figure                      ``clk``             ``reg_clk``
 ==========================  ==================  ================
 Sinks                       12,446              85
-Buffers                     1,111               33
-Levels                      11                  9
-Largest slew at a register  37 ps               21 ps
-Wire                        38.1 mm             0.56 mm
+Buffers                     1,205               19
+Levels                      10                  5
+Largest slew at a register  37 ps               26 ps
+Wire                        35.4 mm             0.54 mm
 ==========================  ==================  ================
 
 The slices' registers see the pin's arrival plus the insertion that
 their views give (230 to 264 ps at SS and 140 to 162 ps at FF, for the
-slew at the pin). The routed arrivals of run T13 are listed below, in
+slew at the pin). The routed arrivals of run R3 are listed below, in
 ps.
 
 ==========================  ===================  ===================
 Registers                   SS                   FF
 ==========================  ===================  ===================
-Top, least to most          351 to 387           203 to 233
-Top, mean                   368                  218
-Slice clock pins            117 to 123           64 to 70
-Slice registers             347 to 388           204 to 232
+Top, least to most          347 to 391           187 to 225
+Top, mean                   363                  200
+Slice clock pins            112 to 114           63 to 65
+Slice registers             343 to 378           203 to 227
 ==========================  ===================  ===================
 
-Every register of a slice is thus clocked within 21 ps of the top's
-mean, at both corners.
+Every register of a slice is thus clocked within 20 ps of the top's
+mean at SS and within 27 ps at FF.
 
 The column has no rows, so each SRAM's clock buffer is placed in the
 nearest row and drives a long wire to its pin. The upper SRAM is then
-clocked 27 ps after the registers' mean at SS and the lower one 98 ps
-after it (run T13). Timing is met, because the read data has time to spare, and
+clocked 27 ps after the registers' mean at SS and the lower one 103 ps
+after it (run R3). Timing is met, because the read data has time to spare, and
 hold at the SRAM inputs is padded by repair.
 
 Hold repair may use the delay cells ``HB1xp67`` to ``HB4xp67``, which
@@ -499,7 +521,8 @@ through each strip's gated flops before its ungated ones took 630 fewer
 at the tree, but raised the global-route overflow tenfold, so they were
 not kept (run T7). Chains stitched gate by gate (section 2.7) took the
 hold buffers at the tree from 4,911 to 1,133, and the routed top of run
-T13 has 1,915, of which 945 are on scan links. Every
+R3 has 1,576, of which 890 drive a scan input, directly or through
+further hold buffers. Every
 constant output port has a tie cell of its own beside its pin (166
 were added), because synthesis ties them all to one net.
 
@@ -593,10 +616,32 @@ routing cleared every violation in five passes (3,734, 803, 234, 42,
 replaces that of run T9, because of the cells it saves, at two more
 edges over.
 
+The netlist that the committed files give differs from the one that run
+T13 was placed from (run R1), and its layout ended global routing with
+307 edges over, nearly all at the corner where the 532 spill SRAM nets
+enter the band. There the repair buffers of those nets, which find no
+row in the routing strip beside the column, filled the corner to 66%.
+Two partial blockages now thin the corner during global placement
+(section 2.4), which left 5 edges over (run R2), all horizontal, on M2
+and M4, in the band's lowest rows over channel 0, where the steering's
+registers for slices 0 and 1 filled the rows between the two pin strips
+to up to 80%. A third partial blockage over each channel thins those
+rows, and the final global route of run R3 ends with no edge over the
+reserve::
+
+    [INFO GRT-9038] Overflow: 1 tracks on 1 gcell edges, 0 edges short of tracks.
+    [INFO GRT-0102] Start extra iteration 7/50
+    Total          5440263       1079899           19.85%             0 /  0 /  0
+
+The incremental routes after repair, which detailed routing does not
+follow, still end 4 edges over, at the corner. Detailed routing cleared
+every violation in five passes (3,713, 786, 232, 46, 20, then 0), and
+no antenna violation was found (run R3).
+
 2.13 Results by stage
 ---------------------
 
-Each stage of run T13 was timed at SS and FF with the slices' views of
+Each stage of run R3 was timed at SS and FF with the slices' views of
 that corner and the constraints as sign-off reads them. Placement and the
 tree are timed on estimates, global routing on its routes, and the
 routed stages on extraction. Slack is in ps.
@@ -604,20 +649,20 @@ routed stages on extraction. Slack is in ps.
 =================  =========  =========  =========  =========
 Figure             Tree       Global     Detailed   Final
 =================  =========  =========  =========  =========
-Setup WNS, SS      +32.7      +34.1      +46.3      +45.9
-Setup WNS, FF      +311.5     +323.0     +324.4     +324.1
+Setup WNS, SS      +10.2      +74.7      +102.0     +102.0
+Setup WNS, FF      +274.5     +287.7     +291.7     +291.7
 Setup TNS          0          0          0          0
-Hold WNS, SS       +35.2      +38.4      +32.6      +32.5
-Hold WNS, FF       +18.3      +18.6      +15.2      +15.2
+Hold WNS, SS       +42.8      +47.8      +47.2      +47.2
+Hold WNS, FF       +15.9      +17.0      +16.9      +16.9
 Hold TNS           0          0          0          0
-Top mean, SS       371        369        368        368
-Slice registers    349 to     348 to     347 to     347 to
-at SS              389        387        388        388
-Edges over         n/a        21         n/a        n/a
+Top mean, SS       366        365        363        363
+Slice registers    345 to     342 to     343 to     343 to
+at SS              381        377        378        378
+Edges over         n/a        0          n/a        n/a
 DRC violations     n/a        n/a        0          0
 Antenna faults     n/a        0          0          0
-Top cells          45,463     47,233     47,233     47,233
-Row utilization    38.8%      39.6%      39.6%      39.6%
+Top cells          45,434     46,918     46,918     46,918
+Row utilization    38.6%      39.5%      39.5%      39.5%
 =================  =========  =========  =========  =========
 
 Row utilization counts the standard cells over the rows, which stop
@@ -627,7 +672,7 @@ fill cells and the merge of the slices' GDS.
 2.14 Sign-off timing
 --------------------
 
-The routed top of run T13 passes sign-off's timing and electrical
+The routed top of run R3 passes sign-off's timing and electrical
 checks in every mode (func, shift and bist) at SS, TT and FF, with the
 slices and the spill SRAMs timed by their views. The worst figures are
 listed below.
@@ -635,13 +680,13 @@ listed below.
 ==========================  ========  =====================================
 Item                        Slack     Path
 ==========================  ========  =====================================
-Setup, func at SS           +65.2 ps  release-queue pointer to a window's
-                                      mode flag, slice 0
-Hold, func at SS            +32.4 ps  ``mesh_req_in_flit`` to the ingress
-                                      register
-Hold, func at FF            +6.5 ps   BIST write data to spill SRAM 1,
+Setup, func at SS           +97.5 ps  ``mc_cpl_data`` to the completion's
+                                      tracker register
+Hold, func at SS            +46.2 ps  a window's send pointer to the scan
+                                      input of its restart flag, slice 1
+Hold, func at FF            +11.6 ps  staged write data to spill SRAM 1,
                                       against its 50 ps of hold
-Setup, shift at SS          +284 ps   register port word to the read
+Setup, shift at SS          +296 ps   register port word to the read
                                       register
 ==========================  ========  =====================================
 
