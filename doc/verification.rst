@@ -245,7 +245,7 @@ release counts only the top's bench, which alone catches 27 of 30 and 18
 of 20 of the slice's mutants (runs V2 and S12).
 
 The top's bench catches 25 of the top's 30 mutants over all modules, one
-short of the bar (run T13). The five survivors were each switched on in
+short of the bar (runs T13 and R3). The five survivors were each switched on in
 all twelve runs with every output port traced in every cycle, and no
 trace differed from the run without a mutant (run V3). Three of them
 can change no port under any legal input: slice 0's ready after a BIST
