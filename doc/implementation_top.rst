@@ -360,7 +360,8 @@ clocks and placement parasitics, with the constraints as sign-off reads
 them. The slices' views come from their routed layout, and their clock
 insertion (about 250 ps) is credited at their clock pins, so the paths
 out of the slices are judged as they will be once the top's tree is
-balanced to theirs. The results are listed below.
+balanced to theirs. The results of closure run 12 (section 2.10) are
+listed below, and those of the later runs are in the table there.
 
 ==================================  ======================
 Figure                              Value
