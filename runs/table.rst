@@ -66,4 +66,5 @@ R2      ha_slice    sign-off     +47.6      0           +16.4 FF  0         0   
 R2      creuse_ha   GDS          +39.6      0           +14.3 FF  5 edges   0      8,423        ``r2_strip_gaps``
 R3      creuse_ha   sign-off     +97.5      0           +11.6 FF  0         0      8,403        ``r3_top_signoff``
 F5      both        own checks   +47 flat   0           +11 FF                                      ``f5_final_own_checks``
+C9      both        CI           n/a                                                            ``c9_ci_clean_clone``
 ======  ==========  ===========  =========  ==========  ========  ========  =====  ===========  ===========================
