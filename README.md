@@ -12,21 +12,21 @@ hardened slice `ha_slice` and 18 SRAMs in all.
 
 ![creuse_ha, routed: four slices in a row, north and south bands, spill SRAMs in the west column](runs/creuse_ha_final.png)
 
-**Status: not signed off.** The slice's whole sign-off run gives
-SIGNOFF PASS, also at the release bars (runs S11 and S12), and again
-from a clean build (run R2). The top's whole run gives SIGNOFF OPEN
-(run R3): 28 checks pass, and the one that stays open is the top's
-mutants, where the bench catches 25 of 30 against a bar of 26 and the
-command's proofs, which would set aside mutants that change no output,
-stop at time limits that its own setting for large designs does not
-raise (a `tool:` row, below, in `signoff/pending`). Both levels were
-built from an empty build folder, the slice at commit `87a0ba2`, with
-its sign-off at `0faea21` (run R2), and the top at commit `2e22b81`,
-where its sign-off ran (run R3).
-The project's own checks ran on those layouts at commit `501e31c` (run
-F5). The commits between changed only the top's floorplan, the records
-and the documents. The remaining figures come from the runs named in
-each row (`runs/table.rst`).
+**Status: not signed off.** The slice's whole sign-off run gives SIGNOFF
+PASS, also at the release bars (runs S11 and S12), and again from a
+clean build (run R2). The top's whole run gives SIGNOFF OPEN (run R3):
+28 checks pass, and the one that stays open is the top's mutants, where
+the bench catches 25 of 30 against a bar of 26 and the command's proofs,
+which would set aside mutants that change no output, stop at time limits
+that its own setting for large designs does not raise (a `tool:` row,
+below, in `signoff/pending`). Both levels were built from an empty build
+folder at commit `87a0ba2`, and the slice's sign-off ran at `0faea21`
+(run R2). The top was then rebuilt from its synthesis onwards on that
+slice at commit `2e22b81`, where its sign-off ran (run R3). The
+project's own checks ran on those layouts at commit `501e31c` (run F5).
+The commits between changed only the top's floorplan, the records and
+the documents. The remaining figures come from the runs named in each
+row (`runs/table.rst`).
 
 ## Targets and results
 
