@@ -628,11 +628,7 @@ and M4, in the band's lowest rows over channel 0, where the steering's
 registers for slices 0 and 1 filled the rows between the two pin strips
 to up to 80%. A third partial blockage over each channel thins those
 rows, and the final global route of run R3 ends with no edge over the
-reserve::
-
-    [INFO GRT-9038] Overflow: 1 tracks on 1 gcell edges, 0 edges short of tracks.
-    [INFO GRT-0102] Start extra iteration 7/50
-    Total          5440263       1079899           19.85%             0 /  0 /  0
+reserve, with a congestion total of 0 on every layer.
 
 The incremental routes after repair, which detailed routing does not
 follow, still end 4 edges over, at the corner. Detailed routing cleared

@@ -37,12 +37,9 @@ The top
 Synthesis gave the netlist of run R1 (38,099 cells, 4.9% SLVT). The
 final global route, the full route of the repaired netlist from which
 detailed routing takes its guides, ended with 5 gcell edges over the
-reserve, each one track over with free tracks left, and none at the
-corner that run R1 had overflowed::
-
-    [INFO GRT-9010] 5 gcell edges exceed the adjusted capacity by 5 tracks; all have free tracks.
-    M2   ...   1 /  0 /  2
-    M4   ...   1 /  0 /  3
+reserve, each one track over with free tracks left, two on M2 and
+three on M4, and none at the corner that run R1 had overflowed. The
+router's own lines are kept with the tool notes (Tools, section 4).
 
 All five were horizontal edges in the band's lowest 6 um over channel 0,
 at x = 77.5 um (7 um inside slice 0's east edge) and x = 98.6 um (2.7 um

@@ -18,11 +18,10 @@ Layout
 
 The final global route ends with no gcell edge over the reserve, and
 detailed routing clears every violation in five passes (3,713, 786,
-232, 46, 20, then 0)::
-
-    [INFO GRT-9038] Overflow: 1 tracks on 1 gcell edges, 0 edges short of tracks.
-    [INFO GRT-0102] Start extra iteration 7/50
-    Total          5440263       1079899           19.85%             0 /  0 /  0
+232, 46, 20, then 0). The route's last pass left one track over on one
+edge, the pass after it none, and its congestion table totals 0 on every
+layer. The router's own lines are kept with the tool notes (Tools,
+section 4).
 
 The incremental routes after the repairs, which detailed routing does
 not follow, end 4 edges over, at the band corner over the spill column
