@@ -55,6 +55,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 # ---------------------------------------------------------------------
 export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)post_global_place.tcl
+export POST_RESIZE_TCL       = $(TOP_FLOW_DIR)post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)post_detail_place.tcl
 
 export NUM_CORES = 4

@@ -14,6 +14,83 @@ global_connect
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
+
+# ---------------------------------------------------------------------
+# SRAM clock arrival
+# ---------------------------------------------------------------------
+
+# The column has no rows, so each SRAM's clock buffer stands in the
+# nearest row and drives a long wire to its pin, and the lower SRAM was
+# clocked up to 177 ps after the registers that write it at SS (run R4
+# trial). A late SRAM clock shortens its read path and needs that much
+# hold delay on each of its 150 inputs, and those hold buffers crowded
+# the band corner over the column until global routing ended over the
+# reserve there. The buffer's feed is moved up the tree, one level at a
+# time, while that brings the SRAM's arrival closer to the mean arrival
+# at the registers that drive its inputs.
+proc clock_arrival {iterm} {
+  set inst [$iterm getInst]
+  set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+  return [get_property $pin arrival_max_rise]
+}
+
+proc input_register_arrival {sram} {
+  set ends {}
+  foreach pin [get_pins -quiet "[$sram getName]/*"] {
+    if {[get_property $pin direction] eq "input" && ![get_property $pin is_clock]} {
+      lappend ends $pin
+    }
+  }
+  set sum 0.0
+  set count 0
+  foreach path [find_timing_paths -path_delay min -to $ends -group_path_count 1000 -endpoint_path_count 1] {
+    set register [get_cells -of_objects [get_property $path startpoint]]
+    foreach pin [get_pins -of_objects $register] {
+      if {[get_property $pin is_clock]} {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        incr count
+      }
+    }
+  }
+  return [expr {$count ? $sum / $count : ""}]
+}
+
+set block [ord::get_db_block]
+detailed_placement
+estimate_parasitics -placement
+foreach entry $::sram_clock_pins {
+  set sram [$block findInst [lindex $entry 0]]
+  set clock_pin [$sram findITerm clk]
+  set buffer [[[$clock_pin getNet] getFirstOutput] getInst]
+  set input [$buffer findITerm A]
+  set feed [$input getNet]
+  set target [input_register_arrival $sram]
+  if {$target eq ""} {
+    utl::error FLW 43 "no registers drive the inputs of [$sram getName]"
+  }
+  set arrival [clock_arrival $clock_pin]
+  while {1} {
+    set driver [[$feed getFirstOutput] getInst]
+    if {![regexp {^(BUF|CKBUF)} [[$driver getMaster] getName]]} {
+      break
+    }
+    set upper [[$driver findITerm A] getNet]
+    $input disconnect
+    $input connect $upper
+    estimate_parasitics -placement
+    set moved [clock_arrival $clock_pin]
+    if {abs($moved - $target) >= abs($arrival - $target)} {
+      $input disconnect
+      $input connect $feed
+      estimate_parasitics -placement
+      break
+    }
+    set feed $upper
+    set arrival $moved
+  }
+  utl::info FLW 44 [format "%s fed from %s, clock at %.1f ps against %.1f ps at the registers that write it" \
+    [$buffer getName] [$feed getName] $arrival $target]
+}
 estimate_parasitics -placement
 
 # Hold repair on the scan chains and at the SRAM inputs took over 5,000
