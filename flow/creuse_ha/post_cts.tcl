@@ -19,15 +19,14 @@ set_propagated_clock [all_clocks]
 # SRAM clock arrival
 # ---------------------------------------------------------------------
 
-# The column has no rows, so each SRAM's clock buffer stands in the
-# nearest row and drives a long wire to its pin, and the lower SRAM was
-# clocked up to 177 ps after the registers that write it at SS (run R4
-# trial). A late SRAM clock shortens its read path and needs that much
-# hold delay on each of its 150 inputs, and those hold buffers crowded
-# the band corner over the column until global routing ended over the
-# reserve there. The buffer's feed is moved up the tree, one level at a
-# time, while that brings the SRAM's arrival closer to the mean arrival
-# at the registers that drive its inputs.
+# The lower SRAM's clock pin sits between the two SRAMs, 85 um from the
+# nearest rows. Legal placement put its clock buffer in the column's
+# foot, so its clock ran 190 um down from the band and 85 um back up, and
+# it was clocked 177 ps after the registers that write it at SS, which
+# needs that much hold delay on each of its 138 inputs (run R4). Each
+# buffer is placed in the first row over the column instead, and its
+# feed then moves up the tree to nearby drivers while that brings the
+# SRAM's clock closer to the mean clock of those registers.
 proc clock_arrival {iterm} {
   set inst [$iterm getInst]
   set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
@@ -56,8 +55,29 @@ proc input_register_arrival {sram} {
 }
 
 set block [ord::get_db_block]
+set column_top 0
+foreach entry $::sram_clock_pins {
+  set column_top [expr {max($column_top, [[[$block findInst [lindex $entry 0]] getBBox] yMax])}]
+}
+set band_row ""
+foreach row [$block getRows] {
+  set row_bottom [[$row getBBox] yMin]
+  if {$row_bottom >= $column_top && ($band_row eq "" || $row_bottom < $band_row)} {
+    set band_row $row_bottom
+  }
+}
+foreach entry $::sram_clock_pins {
+  set clock_pin [[$block findInst [lindex $entry 0]] findITerm clk]
+  set buffer [[[$clock_pin getNet] getFirstOutput] getInst]
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  $buffer setLocation $pin_x $band_row
+}
 detailed_placement
 estimate_parasitics -placement
+
+# Feeds further than this from the buffer would hang a long wire on the
+# tree's trunk and skew the registers below it
+set feed_reach [ord::microns_to_dbu 40.0]
 foreach entry $::sram_clock_pins {
   set sram [$block findInst [lindex $entry 0]]
   set clock_pin [$sram findITerm clk]
@@ -75,6 +95,11 @@ foreach entry $::sram_clock_pins {
       break
     }
     set upper [[$driver findITerm A] getNet]
+    lassign [[$upper getFirstOutput] getAvgXY] found upper_x upper_y
+    lassign [$buffer getLocation] buffer_x buffer_y
+    if {abs($upper_x - $buffer_x) + abs($upper_y - $buffer_y) > $feed_reach} {
+      break
+    }
     $input disconnect
     $input connect $upper
     estimate_parasitics -placement
