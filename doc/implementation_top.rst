@@ -19,22 +19,22 @@ the top runs in a band. M8 and M9 carry the supply only.
 --------
 
 The figures below come from the synthesis, and from the legal placement
-and the routed layout of run R3. Slices and SRAMs are counted apart.
+and the routed layout of run R4. Slices and SRAMs are counted apart.
 
 ==================================  ===========  ===========  ===========
 Figure                              Synthesis    Placement    Routed
 ==================================  ===========  ===========  ===========
-Top cells (taps and fill excluded)  38,099       46,278       46,918
+Top cells (taps and fill excluded)  38,099       42,839       46,724
 Flops                               12,527       12,527       12,527
 Clock gates                         704          704          704
-Standard-cell area                  n/a          8,424 um2    8,403 um2
+Standard-cell area                  n/a          7,935 um2    8,359 um2
 ==================================  ===========  ===========  ===========
 
 The limit for the top's netlist is 45,000 logic cells, 1.5 times the
 planned 30,000, so about 6,900 cells (15%) remain. The registers added
 for timing (section 2.8) account for about 1,400 flops of the 12,527.
-The routed count adds the clock tree (1,226 buffers on both clocks),
-1,576 hold buffers and delay cells, and one tie cell for each
+The routed count adds the clock tree (1,106 buffers on both clocks),
+1,580 hold buffers and delay cells, and one tie cell for each
 constant output.
 
 2.2 Outline
@@ -240,13 +240,15 @@ to the rails cut the M4 tracks of the bands (section 2.12).
 
 Both rails pass the connectivity check. The flow's own static analysis,
 with the bumps as sources, the top's cells alone at the default activity
-and the extraction rules' resistance on M8 and M9, gives 0.40% on VDD and
-0.44% on VSS at the placement of run R3, against the top's share of 1.7%. This is an estimate,
-because the slices draw no current in it and the activity is not the
-workload's. Sign-off, at the saturation workload's power with the slices
-and SRAMs counted, reads 0.60% on VDD and 0.65% on VSS (run R3; 0.72%
-and 0.84% in run T13, 0.68% and 0.72% in run T9, and 0.53% there with
-the M5 pairs at 5.4 um).
+and the extraction rules' resistance on M8 and M9, gives 0.38% on VDD and
+0.40% on VSS at the placement of run R4, against the top's share of
+1.7%. This is an estimate, because the slices draw no current in it and
+the activity is not the workload's. Sign-off, at the saturation
+workload's power with the slices and SRAMs counted, reads 0.59% on VDD
+and 0.75% on VSS (run R4; 0.60% and 0.65% in run R3, 0.72% and 0.84% in
+run T13, 0.68% and 0.72% in run T9, and 0.53% there with the M5 pairs at
+5.4 um). The VSS drop of run R4 peaks at the lower SRAM's clock buffer,
+in the first row over the column (section 2.11).
 
 2.6 Constraints
 ---------------
@@ -419,6 +421,7 @@ Run  Change                                                 Synth   Placed  WNS 
 16   netlist synthesized from the slice views of run S11,   38,099  45,721  -452.9    -7.32     11.4
      band corner thinned
 17   rows between the pin strips thinned                    38,099  46,278  -403.7    -2.16     10.4
+18   setup repair before legal placement                    38,099  42,839  +89.0     0         10.4
 ===  =====================================================  ======  ======  ========  ========  =====
 
 Run 2 failed because the boxes put the whole distance from each slice
@@ -456,8 +459,17 @@ cells and more SLVT cells (run R1). Its placed slack is far outside the
 the slices' pulses into the bands' enable and tail flops (-403.7 ps from
 slice 3's ``retire[9]`` in run 17), through the placer's slew buffers,
 three of which take 156 to 173 ps each on these wires. Repair after the
-tree meets them (+10.2 ps at the tree and +74.7 ps at global route,
-section 2.13), but placement no longer gives a fair estimate of them.
+tree met them (+10.2 ps at the tree and +74.7 ps at global route), but
+placement no longer gave a fair estimate of them.
+
+Run 18 is the layout of run R4. The repair before legal placement had
+buffered those wires for slew alone, with the weakest buffer that meets
+the slew limit. Setup repair now follows it on the placed netlist and
+sizes those paths for the period, so that placement again estimates the
+routed slack (+89.0 ps, against +88.8 ps after detailed routing, section
+2.13). It takes 3,760 buffers out again, adds 335 and changes the
+threshold or size of 15,846 cells, most of them on paths that met, and
+the placed top has 3,439 fewer cells than run 17.
 
 2.11 Clock tree
 ---------------
@@ -472,44 +484,52 @@ pins hang on the same tree above the gate. The slices stay on the
 ``clk`` tree as sinks whose insertion comes from their views, so the
 builder feeds their clock pins early by that insertion. The spill SRAMs'
 clock pins are taken off before the tree and hung on the register tree
-after it, each through a buffer of its own. The port delays are read
-again once the tree exists, so that they count from the mean arrival at
-the top's registers.
+after it, each through a buffer of its own (see below). The port delays
+are read again once the tree exists, so that they count from the mean
+arrival at the top's registers.
 
-The tree of run R3 is summarized below, as the tree builder reports it.
+The tree of run R4 is summarized below, as the tree builder reports it.
 
 ==========================  ==================  ================
 Figure                      ``clk``             ``reg_clk``
 ==========================  ==================  ================
 Sinks                       12,446              85
-Buffers                     1,205               19
-Levels                      10                  5
-Largest slew at a register  37 ps               26 ps
-Wire                        35.4 mm             0.54 mm
+Buffers                     1,087               17
+Levels                      12                  5
+Largest slew at a register  49 ps               23 ps
+Wire                        35.0 mm             0.50 mm
 ==========================  ==================  ================
 
 The slices' registers see the pin's arrival plus the insertion that
 their views give (230 to 264 ps at SS and 140 to 162 ps at FF, for the
-slew at the pin). The routed arrivals of run R3 are listed below, in
+slew at the pin). The routed arrivals of run R4 are listed below, in
 ps.
 
 ==========================  ===================  ===================
 Registers                   SS                   FF
 ==========================  ===================  ===================
-Top, least to most          347 to 391           187 to 225
-Top, mean                   363                  200
-Slice clock pins            112 to 114           63 to 65
-Slice registers             343 to 378           203 to 227
+Top, least to most          371 to 393           216 to 239
+Top, mean                   384                  229
+Slice clock pins            126 to 130           73 to 77
+Slice registers             356 to 394           213 to 239
 ==========================  ===================  ===================
 
-Every register of a slice is thus clocked within 20 ps of the top's
-mean at SS and within 27 ps at FF.
+Every register of a slice is thus clocked within 28 ps of the top's
+mean at SS and within 17 ps at FF.
 
-The column has no rows, so each SRAM's clock buffer is placed in the
-nearest row and drives a long wire to its pin. The upper SRAM is then
-clocked 27 ps after the registers' mean at SS and the lower one 103 ps
-after it (run R3). Timing is met, because the read data has time to spare, and
-hold at the SRAM inputs is padded by repair.
+Each SRAM's clock pin is at its top, and the lower SRAM's pin lies
+between the two SRAMs, 85 um from the nearest row. Each SRAM's clock
+buffer is therefore placed in the first row over the column, and its
+feed then moves up the tree, to drivers within 40 um only, while that
+brings the SRAM's clock nearer to the mean clock of the registers that
+write it. At the tree both SRAMs are clocked within 4 ps of those
+registers at SS (run R4). Until run R3 the buffer took the leaf's parent
+and was legalized into the nearest row, which for the lower SRAM was the
+column's foot, and the SRAMs were clocked 27 and 103 ps after the
+registers' mean at SS. A late SRAM clock costs read time and needs as
+much hold delay on each of the SRAM's 138 inputs. A trial that let the
+feed climb to any driver hung a 300 um wire on a trunk of the tree and
+lost 66 ps of setup elsewhere (run R4).
 
 Hold repair may use the delay cells ``HB1xp67`` to ``HB4xp67``, which
 the platform bars as weak. Before the root gate, hold repair added 5,148
@@ -522,7 +542,7 @@ through each strip's gated flops before its ungated ones took 630 fewer
 at the tree, but raised the global-route overflow tenfold, so they were
 not kept (run T7). Chains stitched gate by gate (section 2.7) took the
 hold buffers at the tree from 4,911 to 1,133, and the routed top of run
-R3 has 1,576, of which 890 drive a scan input, directly or through
+R4 has 1,580, of which 693 drive a scan input, directly or through
 further hold buffers. Every
 constant output port has a tie cell of its own beside its pin (166
 were added), because synthesis ties them all to one net.
@@ -627,18 +647,33 @@ Two partial blockages now thin the corner during global placement
 and M4, in the band's lowest rows over channel 0, where the steering's
 registers for slices 0 and 1 filled the rows between the two pin strips
 to up to 80%. A third partial blockage over each channel thins those
-rows, and the final global route of run R3 ends with no edge over the
+rows, and the final global route of run R3 ended with no edge over the
 reserve, with a congestion total of 0 on every layer.
 
 The incremental routes after repair, which detailed routing does not
-follow, still end 4 edges over, at the corner. Detailed routing cleared
+follow, still ended 4 edges over, at the corner. Detailed routing cleared
 every violation in five passes (3,713, 786, 232, 46, 20, then 0), and
 no antenna violation was found (run R3).
+
+The setup repair at placement and the new SRAM clock buffers (sections
+2.10 and 2.11) moved the overflow again. The final global route of run
+R4 ends with 2 edges over the reserve, each one track over with free
+tracks left, on M3 and M5 in the routing strip beside the upper SRAM
+(x = 18.8 to 20.5 um, y = 185 to 191 um), where the SRAMs' 532 nets
+climb into the band. The incremental routes after repair end 1 edge
+over. Detailed routing cleared every violation in five passes (3,651,
+776, 267, 55, 29, then 0), and no antenna violation was found. The
+strip holds no rows, so a trial kept the reserve on M2 to M5 over the
+rows alone and gave the channels and the strip all their tracks. The
+router then drew more wires into the strip and the band's edge, and
+ended 71 edges over, so the reserve stays as it was. Note that the top
+therefore again misses the rule of no overflow at global route, by 2
+edges.
 
 2.13 Results by stage
 ---------------------
 
-Each stage of run R3 was timed at SS and FF with the slices' views of
+Each stage of run R4 was timed at SS and FF with the slices' views of
 that corner and the constraints as sign-off reads them. Placement and the
 tree are timed on estimates, global routing on its routes, and the
 routed stages on extraction. Slack is in ps.
@@ -646,20 +681,20 @@ routed stages on extraction. Slack is in ps.
 =================  =========  =========  =========  =========
 Figure             Tree       Global     Detailed   Final
 =================  =========  =========  =========  =========
-Setup WNS, SS      +10.2      +74.7      +102.0     +102.0
-Setup WNS, FF      +274.5     +287.7     +291.7     +291.7
+Setup WNS, SS      +26.8      +59.9      +88.8      +88.8
+Setup WNS, FF      +284.7     +299.8     +306.5     +306.5
 Setup TNS          0          0          0          0
-Hold WNS, SS       +42.8      +47.8      +47.2      +47.2
-Hold WNS, FF       +15.9      +17.0      +16.9      +16.9
+Hold WNS, SS       +42.1      +44.7      +44.5      +44.5
+Hold WNS, FF       +19.8      +18.4      +17.1      +17.1
 Hold TNS           0          0          0          0
-Top mean, SS       366        365        363        363
-Slice registers    345 to     342 to     343 to     343 to
-at SS              381        377        378        378
-Edges over         n/a        0          n/a        n/a
+Top mean, SS       386        385        384        384
+Slice registers    357 to     356 to     356 to     356 to
+at SS              394        393        394        394
+Edges over         n/a        2          n/a        n/a
 DRC violations     n/a        n/a        0          0
 Antenna faults     n/a        0          0          0
-Top cells          45,434     46,918     46,918     46,918
-Row utilization    38.6%      39.5%      39.5%      39.5%
+Top cells          45,187     46,724     46,724     46,724
+Row utilization    38.6%      39.3%      39.3%      39.3%
 =================  =========  =========  =========  =========
 
 Row utilization counts the standard cells over the rows, which stop
@@ -669,23 +704,23 @@ fill cells and the merge of the slices' GDS.
 2.14 Sign-off timing
 --------------------
 
-The routed top of run R3 passes sign-off's timing and electrical
+The routed top of run R4 passes sign-off's timing and electrical
 checks in every mode (func, shift and bist) at SS, TT and FF, with the
 slices and the spill SRAMs timed by their views. The worst figures are
 listed below.
 
-==========================  ========  =====================================
-Item                        Slack     Path
-==========================  ========  =====================================
-Setup, func at SS           +97.5 ps  ``mc_cpl_data`` to the completion's
-                                      tracker register
-Hold, func at SS            +46.2 ps  a window's send pointer to the scan
-                                      input of its restart flag, slice 1
-Hold, func at FF            +11.6 ps  staged write data to spill SRAM 1,
-                                      against its 50 ps of hold
-Setup, shift at SS          +296 ps   register port word to the read
-                                      register
-==========================  ========  =====================================
+==========================  =========  =====================================
+Item                        Slack      Path
+==========================  =========  =====================================
+Setup, func at SS           +105.8 ps  slice 3's release queue pointer to
+                                       a clock gate's enable
+Hold, func at SS            +42.5 ps   ``scan_in[23]`` to the scan input
+                                       of an egress error entry
+Hold, func at FF            +14.3 ps   BIST write data to spill SRAM 1,
+                                       against its 50 ps of hold
+Setup, shift at SS          +246 ps    register port word to the read
+                                       register
+==========================  =========  =====================================
 
 Paths that touch the spill SRAMs are estimates, because the SRAM has a
 typical view only, and they carry the 10% derate of section 2.6.

@@ -262,21 +262,21 @@ are handed over with the GDS.
 10. Measured figures
 ====================
 
-The figures below were taken from the routed levels (runs R2, R3 and
-F5) and the saturation workload's activity, at TT for power and at peak
+The figures below were taken from the routed levels (runs R2, R4 and
+F6) and the saturation workload's activity, at TT for power and at peak
 for IR.
 
 =====================================  ===============  =================
 Figure                                 Limit            Value
 =====================================  ===============  =================
-SLVT share of cells                    28% at most      3.0% (routed)
-Full-load power                        none             60.0 mW, of which
-                                                        20.9 mW cells
+SLVT share of cells                    28% at most      2.5% (routed)
+Full-load power                        none             60.2 mW, of which
+                                                        21.2 mW cells
 Idle standard-cell power               15% of full      8.4%
                                        load at most
-Peak static IR drop, VDD and VSS       2.4% at peak     top 0.60% and
-                                                        0.65%, slice
+Peak static IR drop, VDD and VSS       2.4% at peak     top 0.59% and
+                                                        0.75%, slice
                                                         0.41% and 0.43%
-Static IR drop of both levels, VDD     3% a rail at     1.25% and 1.35%
+Static IR drop of both levels, VDD     3% a rail at     1.24% and 1.48%
 and VSS                                1.25 x peak
 =====================================  ===============  =================

@@ -245,20 +245,20 @@ release counts only the top's bench, which alone catches 27 of 30 and 18
 of 20 of the slice's mutants (runs V2 and S12).
 
 The top's bench catches 25 of the top's 30 mutants over all modules, one
-short of the bar (runs T13 and R3). The five survivors were each switched on in
-all twelve runs with every output port traced in every cycle, and no
-trace differed from the run without a mutant (run V3). Three of them
-can change no port under any legal input: slice 0's ready after a BIST
-that starts in the last cycle of the directory clear, a term of slice
-3's clock-gate busy flag, and slice 3's retire notice in the bands'
-wake. Bit 26 of the parity counter shows only after 2^26 parity errors,
-which no run of the bench's length reaches. The fifth, a free flag one
-cycle late, can only delay the replay of a request refused for a full
-pool, whose timing the interface leaves free. The check would set
-aside a mutant that a proof shows to change no output, but on this top
-its proofs stop undecided at CPU limits that its patience setting does
-not raise (runs T12 and V5), so the miss is listed as a fault of the command, with run V3
-as the project's check in its place.
+short of the bar (runs T13, R3 and R4). The five survivors were each
+switched on in all twelve runs with every output port traced in every
+cycle, and no trace differed from the run without a mutant (run V3).
+Three of them can change no port under any legal input: slice 0's ready
+after a BIST that starts in the last cycle of the directory clear, a
+term of slice 3's clock-gate busy flag, and slice 3's retire notice in
+the bands' wake. Bit 26 of the parity counter shows only after 2^26
+parity errors, which no run of the bench's length reaches. The fifth, a
+free flag one cycle late, can only delay the replay of a request refused
+for a full pool, whose timing the interface leaves free. The check would
+set aside a mutant that a proof shows to change no output, but on this
+top its proofs stop undecided at CPU limits that its patience setting
+does not raise (runs T12 and V5), so the miss is listed as a fault of
+the command, with run V3 as the project's check in its place.
 
 The crossings listed for the block are the register request and done
 levels through ``cdc_sync`` with their held address and data
