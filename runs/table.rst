@@ -69,4 +69,5 @@ F5      both        own checks   +47 flat   0           +11 FF                  
 C9      both        CI           n/a                                                             ``c9_ci_clean_clone``
 R4      creuse_ha   sign-off     +105.8     0           +14.3 FF  2 edges    0      8,359        ``r4_top_placement_repair``
 F6      both        own checks   +47 flat   0           +14 FF                                   ``f6_final_own_checks``
+C10     both        CI           n/a                                                             ``c10_ci_clean_clone``
 ======  ==========  ===========  =========  ==========  ========  =========  =====  ===========  ==============================
