@@ -666,7 +666,9 @@ over. Detailed routing cleared every violation in five passes (3,651,
 strip holds no rows, so a trial kept the reserve on M2 to M5 over the
 rows alone and gave the channels and the strip all their tracks. The
 router then drew more wires into the strip and the band's edge, and
-ended 71 edges over, so the reserve stays as it was. Note that the top
+ended 71 edges over, so the reserve stays as it was. With the SRAM
+clock buffers over the middle of the column, so that the lower SRAM's
+clock could run down over the upper SRAM, it ended 11 edges over. Note that the top
 therefore again misses the rule of no overflow at global route, by 2
 edges.
 

@@ -64,7 +64,11 @@ incremental routes after repair with 1. Run R3 ended with none. The
 strip has no rows, so a trial kept the reserve on M2 to M5 over the
 rows alone. The router then led more wires through the strip and along
 the band's edge, and the final global route ended 71 edges over, so
-that trial was dropped. Detailed routing cleared every violation in
+that trial was dropped. The lower SRAM's clock wire is one of the nets
+on the first of the 2 edges, so a second trial placed both SRAM clock
+buffers over the middle of the column, where the wire could run down
+over the upper SRAM on M5 and M7. It ended 11 edges over, and was
+dropped too. Detailed routing cleared every violation in
 five passes (3,651, 776, 267, 55, 29, then 0). The router's lines are
 kept with the tool notes (Tools, section 4). The overflow is listed in
 ``signoff/pending``.
