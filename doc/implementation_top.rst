@@ -362,26 +362,28 @@ clocks and placement parasitics, with the constraints as sign-off reads
 them. The slices' views come from their routed layout, and their clock
 insertion (about 250 ps) is credited at their clock pins, so the paths
 out of the slices are judged as they will be once the top's tree is
-balanced to theirs. The results of closure run 12 (section 2.10) are
-listed below, and those of the later runs are in the table there.
+balanced to theirs. The results of closure run 18 (section 2.10), the
+layout of run R4, are listed below, and those of the earlier runs are
+in the table there.
 
 ==================================  ======================
 Figure                              Value
 ==================================  ======================
-Worst setup slack                   -10.7 ps
-Total negative slack                -10.7 ps
-Worst hold slack                    +11.0 ps
-Top cells                           43,357
-Standard-cell area                  8,110 um2
-Worst IR drop, top cells only       1.53% VDD, 1.60% VSS
+Worst setup slack                   +89.0 ps
+Total negative slack                0
+Worst hold slack                    +10.4 ps
+Top cells                           42,839
+Standard-cell area                  7,935 um2
+Worst IR drop, top cells only       0.38% VDD, 0.40% VSS
 ==================================  ======================
 
-Only the SRAM crossings lie within 60 ps of the period. The one path
-that misses runs from the lower SRAM's read data into its read register
-(-10.7 ps). Its register sits at the edge of the north band, up to
-86 um from the SRAM's pins, and the SRAM's clock is ideal here. On the
-tree the SRAM is clocked after its registers, and the path meets
-(section 2.11).
+The worst placed paths run in the steering, from a window's refusal
+class to the parking table's release flags of slice 3. The slices'
+pulses into the bands' enable and tail flops, which set the placed
+slack of runs 13 to 17, now meet with room, since setup repair follows
+the repair for slew. The worst hold before the tree is a scan input
+port into the spill store's counter, which the repair after the tree
+pads.
 
 2.10 Closure runs
 -----------------
@@ -445,8 +447,8 @@ Run 14 registers each unit's busy flag beside the unit, which leaves
 only the slices' pulses on long paths into the enable and tail flops
 (-148 ps on ``parity_error`` of slice 0, through the placer's weak slew
 buffers). Repair after the tree met these paths (+46.7 ps, section
-2.13), and run 14 is the layout (run T7). Its one miss is the SRAM read
-path above, which the tree mends. Run 15 is the layout of run T13. Its
+2.13), and run 14 is the layout (run T7). Its one miss is the read path
+from the lower spill SRAM into its read register, which the tree mends. Run 15 is the layout of run T13. Its
 worst placed paths are again the slices' pulses into the enable and
 tail flops (-75.7 ps from slice 1's ``mem_req_valid``), which the tree's
 repair meets.
