@@ -70,4 +70,6 @@ C9      both        CI           n/a                                            
 R4      creuse_ha   sign-off     +105.8     0           +14.3 FF  2 edges    0      8,359        ``r4_top_placement_repair``
 F6      both        own checks   +47 flat   0           +14 FF                                   ``f6_final_own_checks``
 C10     both        CI           n/a                                                             ``c10_ci_clean_clone``
+R5      ha_slice    release run  +47.6      0           +16.4 FF  0          0      4,362        ``r5_release_clean_clone``
+R5      creuse_ha   release run  +105.8     0           +14.3 FF  2 edges    0      8,359        ``r5_release_clean_clone``
 ======  ==========  ===========  =========  ==========  ========  =========  =====  ===========  ==============================

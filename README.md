@@ -21,14 +21,13 @@ which would set aside mutants that change no output, stop at time limits
 that its own setting for large designs does not raise (a `tool:` row,
 below, in `signoff/pending`). The top's final global route also ends 2
 gcell edges over its reserve, an open item of the project's own
-(below). Both levels were built from an empty build
-folder at commit `87a0ba2`, and the slice's sign-off ran at `0faea21`
-(run R2). The top was then rebuilt from its synthesis onwards on that
-slice at commit `d20f8b8`, where its sign-off ran (run R4). The
-project's own checks ran on those layouts at commit `2d01eae` (run F6).
-The commits between changed only the top's floorplan and flow, the
-records and the documents. The remaining figures come from the runs
-named in each row (`runs/table.rst`).
+(below). The figures below come from one whole run,
+`make signoff`, in a clean clone of commit `10c1a2a` with an empty
+build folder (run R5). It rebuilt both layouts byte for byte as runs
+R2 and R4 had made them, gave SIGNOFF PASS for the slice and the same
+SIGNOFF OPEN for the top, and every project check passed. The few
+figures that come from other runs name them in their row
+(`runs/table.rst`).
 
 ## Targets and results
 
@@ -36,26 +35,26 @@ The customer's targets are compared below with the measured figures.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock | 850 MHz (1.1765 ns) at SS 0.63 V 100 C | setup +47.6 ps slice, +105.8 ps top, +47 ps flat | R2, R4, F6 |
-| Hold at SS and FF | no violation | +16.4 ps slice, +14.3 ps top, +14 ps flat (FF) | R2, R4, F6 |
+| Clock | 850 MHz (1.1765 ns) at SS 0.63 V 100 C | setup +47.6 ps slice, +105.8 ps top, +47 ps flat | R5 |
+| Hold at SS and FF | no violation | +16.4 ps slice, +14.3 ps top, +14 ps flat (FF) | R5 |
 | Throughput | one request per cycle at a 95-cycle round trip | 1.0000 requests per cycle | bench `workload` |
 | Latency | at most 12 cycles | 11 cycles | bench `latency` |
-| Cells | about 111,000 | 143,928 routed (4 x 24,301 slice, 46,724 top) | F6 |
+| Cells | about 111,000 | 143,928 routed (4 x 24,301 slice, 46,724 top) | R5 |
 | Request trackers | 16 to 32 | 32 | S1 |
-| SRAMs | 18 | 18 | R2, R4 |
-| SLVT share | at most 28% | 2.5% of the routed block | F6 |
-| Idle cell power | at most 15% of full load | block 8.4% (1.770 of 21.183 mW), slice 7.2% | F6 |
-| Static IR drop at peak | top 1.7%, slice 0.7% | top 0.59% VDD and 0.75% VSS, slice 0.41% and 0.43% | R2, R4 |
-| Static IR drop at 1.25 times peak | 3% a rail, both levels | 1.24% VDD, 1.48% VSS, with maps in `runs/ir_*.png` | F6 |
-| Outline | 1.2:1, channels at most 12 um | 303.91 x 253.26 um (1.200:1), 11.02 um | R4, F6 |
-| Starting utilization | 53% | 51.4% over the core | F6 |
-| Layers | slice M1 to M6, top M1 to M7, M8 and M9 power | as required | R2, R4 |
-| Global-route overflow | none | slice 0; top 2 edges, each one track over the reserve, none over the tracks (open) | R2, R4 |
-| DRC, LVS | clean | slice and top clean | R2, R4 |
-| Scan | chains of at most 1,600 flops, flushed | 29 chains, longest 1,561, all flushed on the final netlists | F6 |
-| BIST | passes on the final netlists, fails on a planted fault | slice 2,566 and top 2,569 cycles, no fail; planted stuck bits found | F6, S8, T11 |
-| Mutants | 26 of 30, 14 of 20 | slice 28 and 19 (27 and 18 by the top's bench alone, as a release counts), top 25 and 19 | R2, S12, R4 |
-| Coverage | 90% of lines and branches | top 100% and 99.44%, slice 100% and 99.64% | R4, R2 |
+| SRAMs | 18 | 18 | R5 |
+| SLVT share | at most 28% | 2.5% of the routed block | R5 |
+| Idle cell power | at most 15% of full load | block 8.4% (1.770 of 21.183 mW), slice 7.2% | R5 |
+| Static IR drop at peak | top 1.7%, slice 0.7% | top 0.59% VDD and 0.75% VSS, slice 0.41% and 0.43% | R5 |
+| Static IR drop at 1.25 times peak | 3% a rail, both levels | 1.24% VDD, 1.48% VSS, with maps in `runs/ir_*.png` | R5 |
+| Outline | 1.2:1, channels at most 12 um | 303.91 x 253.26 um (1.200:1), 11.02 um | R5 |
+| Starting utilization | 53% | 51.4% over the core | R5 |
+| Layers | slice M1 to M6, top M1 to M7, M8 and M9 power | as required | R5 |
+| Global-route overflow | none | slice 0; top 2 edges, each one track over the reserve, none over the tracks (open) | R5 |
+| DRC, LVS | clean | slice and top clean | R5 |
+| Scan | chains of at most 1,600 flops, flushed | 29 chains, longest 1,561, all flushed on the final netlists | R5 |
+| BIST | passes on the final netlists, fails on a planted fault | slice 2,566 and top 2,569 cycles, no fail; planted stuck bits found | R5, S8, T11 |
+| Mutants | 26 of 30, 14 of 20 | slice 28 and 19 (27 and 18 by the top's bench alone, as a release counts), top 25 and 19 | R5, S12 |
+| Coverage | 90% of lines and branches | top 100% and 99.44%, slice 100% and 99.64% | R5 |
 
 ## What is closed and what is open
 
@@ -72,14 +71,14 @@ cells that hold repair added). The top's placement again estimates its
 routed slack (+89.0 ps placed, +88.8 ps after detailed routing, run R4),
 since setup repair now follows the placer's slew buffering, and its
 spill SRAMs are clocked within 4 ps of the registers that write them.
-The project's own checks pass on the final netlists (run F6): the
+The project's own checks pass on the final netlists (runs F6 and R5): the
 four-state reset run, the scan flush through all 29 chains, BIST, flat
 timing across the hierarchy, SLVT share, idle against full-load power,
 the drop maps at 1.25 times peak, and the floorplan targets.
 
 Open, with its figure in `signoff/pending`:
 
-- the top's mutants, 25 of 30 against 26 (runs T11 to T13, R1, R3 and R4),
+- the top's mutants, 25 of 30 against 26 (runs T11 to T13, R1, R3 to R5),
   listed as a fault of the sign-off command (a `tool:` row). The check
   sets aside a mutant that a proof shows to change no output, but its
   proofs keep CPU limits of 20 and 60 s that its `patience` setting
