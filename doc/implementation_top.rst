@@ -670,9 +670,11 @@ rows alone and gave the channels and the strip all their tracks. The
 router then drew more wires into the strip and the band's edge, and
 ended 71 edges over, so the reserve stays as it was. With the SRAM
 clock buffers over the middle of the column, so that the lower SRAM's
-clock could run down over the upper SRAM, it ended 11 edges over. Note that the top
-therefore again misses the rule of no overflow at global route, by 2
-edges.
+clock could run down over the upper SRAM, it ended 11 edges over.
+Holding both SRAM clock nets to M6 and M7, or to M5 to M7, left 2 edges
+over, one of them still in the strip, so the strip's mouth is full with
+the SRAMs' own signal nets (run R5). Note that the top therefore again
+misses the rule of no overflow at global route, by 2 edges.
 
 2.13 Results by stage
 ---------------------

@@ -97,6 +97,23 @@ the workload's full-load and idle windows, one level and one window at
 a time. The drop maps, drawn again, equal those committed from run F6 in
 ``runs/ir_*.png``.
 
+Global route trial
+==================
+
+The lower spill SRAM's clock wire runs 87 um down the strip beside the
+upper SRAM, along the pin edge, and is one of the nets on an edge over
+the reserve. A trial on this run's database routed the final global
+route again, alone and with both SRAM clock nets held to the upper
+layers (M6 and M7, then M5 to M7), so that the wire would leave the
+strip's M3 and M5 tracks to the signal nets. Done again alone, outside
+the flow and with the timer read afresh, the route ends 3 edges over
+where the flow's own ended 2. Held to the upper layers, it ends 2 over
+either way, one in the strip at y = 185.3 um and one in the band at
+x = 185.3 um, so the clock wire is not the cause. The strip's mouth is
+at its capacity with the SRAMs' own signal nets, and the setting was
+not taken into the flow. The router's lines are kept with the tool
+notes (Tools, section 4).
+
 What was not checked
 ====================
 

@@ -103,7 +103,9 @@ Open, with its figure in `signoff/pending`:
   the band's corner and each channel, and the placement repair and SRAM
   clock buffers of run R4 moved them. Keeping the routing reserve over
   the rows alone gave 71, and the SRAM clock buffers over the middle of
-  the column 11 (run R4). The slice ends with none (run R2).
+  the column 11 (run R4), and holding the SRAM clock nets to the upper
+  layers 2, one still in the strip (run R5). The slice ends with none
+  (run R2).
 
 The slice met its mutant bars only with its own bench until run V2.
 The top's bench, which a release counts for the slice, now catches 27 of
