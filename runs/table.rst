@@ -72,4 +72,5 @@ F6      both        own checks   +47 flat   0           +14 FF                  
 C10     both        CI           n/a                                                             ``c10_ci_clean_clone``
 R5      ha_slice    release run  +47.6      0           +16.4 FF  0          0      4,362        ``r5_release_clean_clone``
 R5      creuse_ha   release run  +105.8     0           +14.3 FF  2 edges    0      8,359        ``r5_release_clean_clone``
+C11     both        CI           n/a                                                             ``c11_ci_clean_clone``
 ======  ==========  ===========  =========  ==========  ========  =========  =====  ===========  ==============================

@@ -136,9 +136,10 @@ The test command, which `.ci/run` calls, is
 It runs the sign-off command's lock, design, bench and mutant checks, the
 slice through global placement with its equivalence check, early sign-off
 of both levels, the four-state run and the slice's floorplan targets.
-From a clean clone it takes about 21 minutes (run C10), a minute over
-its 20-minute aim, most of it in the sign-off command's build of the
-bench, which runs four jobs whatever `-j` it is given.
+From a clean clone it takes about 20 minutes (1,260 s in run C10 and
+1,189 s in run C11, against an aim of 20 minutes), most of it in the
+sign-off command's build of the bench, which runs four jobs whatever
+`-j` it is given.
 `make gds` builds both levels to GDS, `make views` writes the hand-off
 views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC), `make signoff`
 rebuilds everything from a clean build folder and runs the sign-off of
