@@ -11,7 +11,8 @@ with a new build folder and an empty home folder, and
 ``make signoff CORES=10`` was run there on an otherwise idle machine.
 It synthesizes and lays out both levels, writes the hand-off views,
 runs the whole sign-off of the slice and then of the top, and then the
-project's own checks. Nothing else ran beside it.
+project's own checks. Beside it ran only a few reads of the earlier
+build's database, each of some seconds on one core.
 
 =====================================  ==========  =========
 Step                                   Ended       Minutes

@@ -14,8 +14,8 @@ hardened slice `ha_slice` and 18 SRAMs in all.
 
 **Status: not signed off.** The slice's whole sign-off run gives SIGNOFF
 PASS, also at the release bars (runs S11 and S12), and again from a
-clean build (run R2). The top's whole run gives SIGNOFF OPEN (run R4):
-28 checks pass, and the one that stays open is the top's mutants, where
+clean build (runs R2 and R5). The top's whole run gives SIGNOFF OPEN
+(runs R4 and R5): 28 checks pass, and the one that stays open is the top's mutants, where
 the bench catches 25 of 30 against a bar of 26 and the command's proofs,
 which would set aside mutants that change no output, stop at time limits
 that its own setting for large designs does not raise (a `tool:` row,
