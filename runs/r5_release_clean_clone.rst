@@ -8,7 +8,7 @@ R5: whole run from a clean clone
 
 The repository at commit ``10c1a2a`` was cloned into an empty folder,
 with a new build folder and an empty home folder, and
-``make signoff CORES=10`` was run there on an otherwise idle machine.
+``make signoff CORES=10`` was run there.
 It synthesizes and lays out both levels, writes the hand-off views,
 runs the whole sign-off of the slice and then of the top, and then the
 project's own checks. Beside it ran only a few reads of the earlier
