@@ -119,8 +119,9 @@ changes (L), and budgets (B). Its findings are listed in the table below.
      - ``rst_n`` also resets the mesh link and the memory port, and the
        router and memory controller reset their side with it. Input
        credits are returned after the directory clear, output counters
-       start at zero, and the router returns its first credit no earlier
-       than four cycles after ``rst_n`` rises (interface 3.3 and 7.1).
+       start at zero, and the block takes output credits from the fifth
+       rising edge of ``clk`` after ``rst_n`` rises (interface 3.3 and
+       7.1).
      - core_reset
    * - L3
      - serious
@@ -146,8 +147,8 @@ changes (L), and budgets (B). Its findings are listed in the table below.
        ``reg_ack`` fell while ``reg_req`` was high.
      - The handshake belongs to ``reg_rst_n`` on both sides. A core reset
        neither repeats an acknowledged access nor drops ``reg_ack``, and
-       an access still pending is done after the core leaves reset
-       (interface 7.1).
+       an access that has not reached the register file is done after
+       the core leaves reset (interface 7.1).
      - core_reset
    * - B1
      - serious

@@ -118,10 +118,11 @@ The credit rules of the mesh link after ``rst_n`` rises are as follows.
 * The router starts with zero credits on both input channels. The block
   clears its directory (about 260 cycles) and then sends eight credit
   pulses on each input channel, one per cycle.
-* The block starts with zero credits on both output channels. The router
-  must return its first credit no earlier than four cycles after ``rst_n``
-  rises, and must not hold more than 15 credits outstanding to the
-  block, since the block's counters saturate at 15.
+* The block starts with zero credits on both output channels. It takes
+  output credits from the fifth rising edge of ``clk`` after ``rst_n``
+  rises, so the router returns none before it. The router must not hold
+  more than 15 credits outstanding to the block, since the block's
+  counters saturate at 15.
 * A flit sent without a credit is lost. The response input channel
   returns its credits within four cycles of each flit, whatever the
   request channel is doing.
@@ -212,7 +213,8 @@ final netlist (see the implementation document).
 Memory BIST runs March C- at speed on all 18 SRAMs (interface 8). It is
 run as follows:
 
-1. Set ``test_mode`` high and ``scan_en`` low with ``clk`` at 1.1765 ns.
+1. Set ``test_mode`` high and ``scan_en`` low with ``clk`` at 1.1765 ns,
+   with no request in flight (interface 8).
 2. Raise ``bist_start``, or write ``START`` in ``BIST_CONTROL``.
 3. Wait for ``bist_done`` to rise, about 2,600 cycles later.
 4. Read ``bist_fail``. When it is high, ``BIST_FAIL_MAP`` names the
@@ -252,7 +254,9 @@ LEF                    abstract with pins and blockages               ``make vie
 Liberty                timing model at SS and at FF                   ``make views``
 Netlist                final netlist with scan chains stitched        ``make views``
 SPEF                   parasitics at maximum and minimum RC           ``make views``
-SDC                    constraints for func, shift and bist           ``make views``
+SDC                    constraints of every mode, chosen by the       ``make views``
+                       environment variable ``SIGNOFF_MODE`` (func,
+                       shift or bist)
 =====================  =============================================  ============
 
 The partition views of ``ha_slice`` are built by the same targets, because

@@ -90,7 +90,9 @@ Bits       Field            Use
 =========  ===============  ==================================================
 
 On output flits ``source`` is the ``HOME_NODE`` field of the ``CONTROL``
-register. ``home_tag`` holds the slice in bits 1:0 and the entry in bits
+register. After a write of that field, every flit that leaves from the
+cycle after the write reaches the core carries the new value, and the
+write reaches the core before ``reg_ack`` rises. ``home_tag`` holds the slice in bits 1:0 and the entry in bits
 5:2. Its bits 11:6 are zero.
 
 3.2 Opcodes
@@ -123,7 +125,9 @@ carries neither, and its ``world`` and ``address`` fields are zero. A forward ca
 snooped line and a ``home_tag`` that the SnpResp must return. Its
 ``world`` and ``txn_id`` fields are zero. A Comp
 carries the ``home_tag`` that the CompAck must return. Comp for WriteBack
-and Evict (state Invalid) takes no CompAck.
+and Evict (state Invalid) takes no CompAck. Fields that a message does
+not use are zero: ``state`` and ``home_tag`` on Err, ``state`` on forwards,
+and address bits 5:0 on every output flit.
 
 3.3 Credits
 -----------
@@ -136,8 +140,8 @@ A flit sent without a credit is lost and the block's behaviour is then
 undefined.
 
 Each output channel has a credit counter that is zero after reset. The
-router must return its first credit no earlier than four cycles after
-``rst_n`` rises. The block sends a flit only while its counter is above
+block takes output credits from the fifth rising edge of ``clk`` after
+``rst_n`` rises, and a credit returned earlier is lost. The block sends a flit only while its counter is above
 zero, and the counter saturates at 15.
 
 The response input channel is never held back by request-side state: its
@@ -305,14 +309,16 @@ is sent once every SnpResp and the last memory completion have returned.
 Comp carries state Shared for ReadShared, Unique for ReadUnique and
 CleanUnique, and Invalid for WriteBack and Evict. The line stays blocked
 for other requests until the CompAck of a ReadShared, ReadUnique or
-CleanUnique returns, and until the Comp of a WriteBack or Evict is sent.
+CleanUnique returns, and until the Comp of a WriteBack or Evict is ready
+to send (6.5).
 
 6.4 Victims
 -----------
 
 A request that misses in a set whose four ways are all valid replaces a
 victim way. The victim is the next way after the last one replaced in that
-slice whose line is not tracked. Before the new line takes the way, the
+slice whose line is not tracked. After a core reset the last way replaced
+counts as way 0. Before the new line takes the way, the
 victim line's sharers get SnpInv, or its owner gets SnpToInvalid, and a
 dirty owner's data is written back with MemWrite(owner). The request's own
 MemRead follows. If every way of the set is tracked, the request waits as
@@ -327,8 +333,11 @@ Where requests meet on one line or one resource the outcome is as follows.
   time. Two reads (ReadShared, ReadUnique, CleanUnique), or two releases
   (WriteBack, Evict), are served in the order in which they passed the
   permission check. A read and a release of one line are served in either
-  order. The second one starts after the first one's CompAck, or after the
-  first one's Comp if that needs no CompAck.
+  order. The second one starts after the first one's CompAck, or once the
+  first one's Comp is ready to send if that needs no CompAck. That Comp
+  can wait for a response credit, so the Comp of a WriteBack or Evict can
+  leave the block after the first messages of the next transaction of its
+  line.
 * Requests for different lines are served in any order. Requests of one
   agent for different lines may complete in any order.
 * An agent has at most one request outstanding per line. A WriteBack or
@@ -337,14 +346,14 @@ Where requests meet on one line or one resource the outcome is as follows.
   no longer owner (6.3).
 * A WriteBack or Evict can complete ahead of earlier reads of other lines
   when the request pool is full, since it may use the pool's escape entry.
-* A denied request is answered in order with the allowed requests only for
-  one line: its Err may pass allowed requests of other lines.
+* The Err of a denied or malformed request may leave before or after the
+  answers to other requests, those of its own line included.
 * Memory completions and forward responses may return in any order.
 * An agent must take a Comp and its data, and return CompAck, without
-  waiting for any of its own WriteBack or Evict to complete. A request
-  for a line that another request is evicting as a victim waits until
-  that request's grant, which needs its memory read, so an agent that
-  held back the read data would deadlock the line.
+  waiting for any other request, its own included. A request for a line
+  that another request is evicting as a victim waits until that
+  request's CompAck, so an agent that held back the read data or the
+  CompAck would deadlock the line.
 
 7. Resets
 =========
@@ -369,15 +378,21 @@ dropped its copies and transactions of lines homed in this block, and the
 mesh must have removed messages to or from it that were sent before the
 reset. A core reset is only correct as part of a reset of this whole
 coherence domain. It leaves the register handshake alone: an access
-already acknowledged is not repeated, ``reg_ack`` does not fall while
-``reg_req`` is high, and an access still pending is done after the core
-leaves reset.
+already acknowledged is not repeated, and ``reg_ack`` does not fall while
+``reg_req`` is high. An access that has not reached the register file
+when the reset takes hold is done after the core leaves reset. A write
+that has reached it is cleared with the other registers, although its
+``reg_ack`` may rise after ``rst_n`` falls, at most four ``reg_clk``
+periods less two ``clk`` periods later (37.6 ns).
 
 7.2 Register-port reset
 -----------------------
 
-``reg_rst_n`` resets the register handshake on both sides. While it is
-low ``reg_ack`` is low and no access starts. An access in flight is
+``reg_rst_n`` resets the register handshake on both sides. ``reg_ack``,
+``reg_rdata`` and ``reg_err`` are low from the second rising edge of
+``reg_clk`` after ``reg_rst_n`` falls and stay low while it is low. A
+request can still move the port on at the first edge, but no write
+reaches the core. An access in flight is
 dropped. A write whose core-side update has already happened stays done,
 and one that has not happened is not done, so a write is either whole or
 absent. The core and its traffic are not affected.
@@ -400,7 +415,10 @@ Memory BIST starts on a rising edge of ``bist_start`` or a write of
 runs March C- on all 18 SRAMs at speed, clears ``READY``, and takes about
 2,600 cycles. ``bist_done`` then rises and stays high, with ``bist_fail``,
 until the next start or core reset. The directory and the spill store are
-overwritten, so a core reset must follow before functional traffic. Until
+overwritten, so a core reset must follow before functional traffic.
+BIST is started only with no request in flight. A request in the block
+when BIST starts has an undefined outcome and is dropped by the core
+reset that follows. Until
 that reset no request that a region permits is served. Such a request
 waits without any forward, memory request or response, and the core reset
 drops it. Whether a denied request sent in that time is answered is left

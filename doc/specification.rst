@@ -100,7 +100,16 @@ response          out     23     opcode 2, state 2, agent 5, txn_id 12,
 response in       in      6      CompAck or SnpResp 1, entry 4, dirty 1;
                                  no credit, always taken
 ready             out     1      directory clear done
+bist start        in      1      one-cycle pulse, BIST restarts in every
+                                 cycle in which it is high
+bist done         out     1      BIST finished
+bist fail         out     4      one bit per way
 ================  ======  =====  =============================================
+
+The forward opcodes take the mesh values (SnpInv 1, SnpToShared 2,
+SnpToInvalid 3), and so do the response opcodes (Comp 1, Err 2). The
+opcode bit of the response in channel is 1 for SnpResp and 0 for
+CompAck. The slice's reset ``rst`` is high in reset.
 
 Each request that a slice takes from its input queue gets exactly one
 verdict, in the order of the requests. The verdict kinds are: accepted;
@@ -177,6 +186,9 @@ the rest again, the first of them with ``restart``.
 
 A request whose line matches a parked request is parked behind it, so one
 line is served in arrival order and a parked request cannot be starved.
+Reads of one slice reach the pools in order, so a read refused for the
+forward pool holds back the later reads of its slice, even one that needs
+only a single-owner forward.
 If the parking table is full, a request refused for a tracked line waits
 at the head of the window until its blocker retires.
 

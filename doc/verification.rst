@@ -122,7 +122,8 @@ that a run can fill chosen entries of a slice's pools.
 In every run the register host checks that ``reg_rdata`` and ``reg_err``
 change only in the ``reg_clk`` cycle before ``reg_ack`` rises, and that a
 register-port reset clears them by the fourth rising edge of ``reg_clk``
-after ``reg_rst_n`` falls and holds them at zero until the next result.
+after ``reg_rst_n`` falls, two edges later than interface 7.2 gives, and
+holds them at zero until the next result.
 reg_reset places such a reset between an access with an error and one
 without, so a stale ``reg_err`` would fail it. After its BIST runs, bist
 sends eight permitted requests, two to each slice, and fails on any
