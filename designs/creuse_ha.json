@@ -74,6 +74,7 @@
       "+test=collide",
       "+test=spill",
       "+test=stream",
+      "+test=escape",
       "+test=latency",
       "+test=workload",
       "+test=random +seed=1",

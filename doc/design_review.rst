@@ -317,10 +317,11 @@ listed in the table below.
      - The pool status has no bit for the request pool's escape entry, so
        a release refused for a full request pool could wait for two free
        trackers.
-     - The top offers such a release again on a normal free entry or on
-       any tracker retirement since the refusal, which frees the escape
-       entry (specification 5.2).
-     - spill, pipeline model
+     - The pool status reports the escape entry as well, and the top
+       offers a release refused for the request pool again whenever the
+       escape entry is free, whatever the latency of the refusal
+       (specification 4 and 5.2).
+     - escape, spill, pipeline model
 
 5. Review of the top's root clock gate
 ======================================

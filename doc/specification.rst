@@ -88,8 +88,8 @@ verdict           out     9      kind 3, blocker 6
 retire            out     16     request tracker retired (valid, index 5,
                                  moved valid, response index 4), response
                                  entry retired (valid, index 4)
-pool status       out     3      request normal free, forward normal free,
-                                 forward escape free
+pool status       out     4      request normal free, request escape free,
+                                 forward normal free, forward escape free
 memory request    out     61     write 1, agent 5, tracker 5, line 34,
                                  world 4, txn_id 12; credit back
 completion        in      5      tracker; no credit, always taken
@@ -110,6 +110,10 @@ The forward opcodes take the mesh values (SnpInv 1, SnpToShared 2,
 SnpToInvalid 3), and so do the response opcodes (Comp 1, Err 2). The
 opcode bit of the response in channel is 1 for SnpResp and 0 for
 CompAck. The slice's reset ``rst`` is high in reset.
+
+A request normal entry is free when at least two request trackers are
+free, and the escape entry when at least one is. The forward bits follow
+the same rule for forward entries.
 
 Each request that a slice takes from its input queue gets exactly one
 verdict, in the order of the requests. The verdict kinds are: accepted;
@@ -181,7 +185,11 @@ the rest again, the first of them with ``restart``.
   of the FIFO when the blocker retires.
 * Refused for a full pool: the request stays at the head of the window and
   is offered in every cycle in which the slice reports a usable entry of
-  that pool.
+  that pool. For the request pool a read needs a normal entry and a
+  release the escape entry, so a release refused for a full request pool
+  is offered again as soon as the escape tracker is free, and releases
+  complete on it while reads hold the other trackers. For the forward
+  pool either free bit is enough.
 * Refused for a retry: the request is offered again at once.
 
 A request whose line matches a parked request is parked behind it, so one

@@ -51,9 +51,9 @@ returns completions out of order in the other runs.
 3. Testbench runs
 =================
 
-The bench has eleven tests, named by their ``+test`` argument, and runs
-random with two seeds, so it makes twelve runs. Each passes when its last
-line is ``BENCH PASS``. All twelve together take under 40
+The bench has twelve tests, named by their ``+test`` argument, and runs
+random with two seeds, so it makes thirteen runs. Each passes when its last
+line is ``BENCH PASS``. All thirteen together take under 40
 seconds in the simulator, because the netlist runs and mutants repeat them.
 The runs are listed below with what each covers: a requirement of the
 Creuse-HA requirements, a row of the Creuse-HA design review or a section
@@ -88,6 +88,11 @@ stream          consecutive lines of one block (bits 9:6 fixed)  O2, R3,
                 with an Evict granted from the escape entry,
                 and an Evict behind a read taking the escape
                 tracker while completions are held
+escape          the 31 normal request trackers of one slice      M3, interface 6.5,
+                held by reads whose MemReads are held, six       specification 5.2
+                releases sent back to back, each completed on
+                the escape tracker while the reads wait, and
+                reads of the other slices granted meanwhile
 core_reset      ``rst_n`` in mid-traffic with a register access  L2, L5, R4,
                 in flight, quiet ports during reset, credits     interface 7.1
                 after the directory clear, a request with the

@@ -1277,6 +1277,111 @@ module creuse_ha_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Run escape
+  // ------------------------------------------------------------------
+  localparam logic [1:0]  ESCAPE_SLICE = 2'd2;
+  localparam int unsigned ESCAPE_FIRST = 40000;
+  localparam int unsigned ESCAPE_SET   = 10;
+  localparam int          RELEASES     = 6;
+  localparam int          OTHER_READS  = 12;
+  localparam int          ESCAPE_LIMIT = 600;
+
+  // Reads hold the 31 normal trackers of one slice, and releases sent back to back must take the
+  // escape tracker in turn. The first two share a set, so the second's lookup waits for the first's
+  // directory write and its refusal reaches the top after the first has left the tracker.
+  task automatic run_escape();
+    logic [4:0]           release_agent[RELEASES]  = '{5'd25, 5'd24, 5'd27, 5'd29, 5'd26, 5'd31};
+    logic [3:0]           release_opcode[RELEASES] = '{MESH_EVICT, MESH_WRITE_BACK, MESH_EVICT, MESH_EVICT,
+                                                       MESH_WRITE_BACK, MESH_EVICT};
+    logic [LINE_BITS-1:0] released[RELEASES];
+    logic [LINE_BITS-1:0] others[OTHER_READS];
+    int unsigned          comps_before;
+    longint unsigned      first;
+    int                   releases_left = RELEASES;
+    int                   reads_left    = OTHER_READS;
+    bring_up();
+    u_memory.read_latency   = 30;
+    u_memory.write_latency  = 20;
+    u_memory.latency_spread = 0;
+    foreach (released[k]) begin
+      released[k] = set_line(ESCAPE_SET + k / 3, ESCAPE_SLICE, k % 3);
+    end
+    foreach (others[j]) begin
+      others[j] = slice_line(ESCAPE_SLICE + 2'(1 + j % 3), j / 3, ESCAPE_FIRST);
+    end
+
+    // Holders and former holders of the released lines
+    void'(u_mesh.issue(5'd25, MESH_READ_UNIQUE, released[0]));
+    void'(u_mesh.issue(5'd24, MESH_READ_UNIQUE, released[1]));
+    void'(u_mesh.issue(5'd27, MESH_READ_SHARED, released[2]));
+    void'(u_mesh.issue(5'd28, MESH_READ_SHARED, released[2]));
+    void'(u_mesh.issue(5'd29, MESH_READ_UNIQUE, released[3]));
+    void'(u_mesh.issue(5'd26, MESH_READ_UNIQUE, released[4]));
+    void'(u_mesh.issue(5'd31, MESH_READ_SHARED, released[5]));
+    wait_quiet();
+    void'(u_mesh.issue(5'd30, MESH_READ_UNIQUE, released[3]));
+    void'(u_mesh.issue(5'd30, MESH_READ_UNIQUE, released[5]));
+    wait_quiet();
+    u_mesh.set_modified(5'd25, released[0], 1'b0);
+    u_mesh.set_modified(5'd24, released[1], 1'b1);
+    u_mesh.set_modified(5'd26, released[4], 1'b0);
+
+    // Normal trackers taken by reads whose MemReads are held. MemWrites and the other slices'
+    // MemReads that follow complete as usual.
+    u_memory.hold = 1'b1;
+    for (int i = 0; i < 31; i++) begin
+      void'(u_mesh.issue(5'(i % 24), MESH_READ_SHARED, slice_line(ESCAPE_SLICE, i, ESCAPE_FIRST)));
+    end
+    for (int i = 0; i < 400 && u_memory.reads_waiting(ESCAPE_SLICE) < 31; i++) begin
+      @(posedge clk);
+    end
+    wait_cycles(20);
+    u_memory.hold = 1'b0;
+    if (u_memory.reads_waiting(ESCAPE_SLICE) != 31 || u_memory.trackers_waiting(ESCAPE_SLICE) != 31) begin
+      fail($sformatf("bench: slice %0d holds %0d MemReads in %0d trackers, expected 31 in 31", ESCAPE_SLICE,
+                     u_memory.reads_waiting(ESCAPE_SLICE), u_memory.trackers_waiting(ESCAPE_SLICE)));
+    end
+
+    // Releases back to back, then reads of the other slices
+    comps_before = u_mesh.comps;
+    foreach (released[k]) begin
+      void'(u_mesh.issue(release_agent[k], release_opcode[k], released[k]));
+    end
+    foreach (others[j]) begin
+      void'(u_mesh.issue(5'(j), MESH_READ_SHARED, others[j]));
+    end
+    first = cycle;
+    for (int i = 0; i < ESCAPE_LIMIT && (releases_left > 0 || reads_left > 0); i++) begin
+      @(posedge clk);
+      releases_left = 0;
+      reads_left    = 0;
+      foreach (released[k]) begin
+        releases_left += u_mesh.is_waiting(release_agent[k], released[k]);
+      end
+      foreach (others[j]) begin
+        reads_left += u_mesh.is_waiting(5'(j), others[j]);
+      end
+    end
+    $display("after %0d cycles: %0d of %0d releases and %0d of %0d reads of other slices answered, %0d reads held",
+             cycle - first, RELEASES - releases_left, RELEASES, OTHER_READS - reads_left, OTHER_READS,
+             u_memory.reads_waiting(ESCAPE_SLICE));
+    if (releases_left > 0) begin
+      fail($sformatf("%0d of %0d releases get no Comp within %0d cycles while reads hold slice %0d's trackers",
+                     releases_left, RELEASES, ESCAPE_LIMIT, ESCAPE_SLICE));
+    end
+    if (reads_left > 0) begin
+      fail($sformatf("%0d of %0d reads of the other slices not granted within %0d cycles", reads_left, OTHER_READS,
+                     ESCAPE_LIMIT));
+    end
+    if (u_mesh.comps != comps_before + RELEASES + OTHER_READS || u_mesh.outstanding() != 31) begin
+      fail($sformatf("%0d Comps with %0d requests outstanding, expected %0d with the 31 held reads",
+                     u_mesh.comps - comps_before, u_mesh.outstanding(), RELEASES + OTHER_READS));
+    end
+    release_holds();
+    finish_run();
+  endtask
+
+  // ------------------------------------------------------------------
   // Run core_reset
   // ------------------------------------------------------------------
   task automatic run_core_reset();
@@ -1743,6 +1848,7 @@ module creuse_ha_tb;
       "collide":    run_collide();
       "spill":      run_spill();
       "stream":     run_stream();
+      "escape":     run_escape();
       "core_reset": run_core_reset();
       "reg_reset":  run_reg_reset();
       "bist":       run_bist();

@@ -801,6 +801,7 @@ module ha_slice_tb;
     issue(OP_EVICT, 1, line_at(161, 3), VERDICT_POOL_REQ);
     idle(20);
     if (pool_status.request_normal) fail("pool status shows a free request tracker with none free");
+    if (pool_status.request_escape) fail("pool status shows the escape request tracker free with none free");
 
     // Free one tracker at a time: a release must reach it, a read not
     for (int t = 0; t < 32; t++) begin
@@ -813,6 +814,10 @@ module ha_slice_tb;
       end
       if (!found) fail($sformatf("tracker %0d holds no memory request", t));
       idle(60);
+      if (pool_status.request_normal || !pool_status.request_escape) begin
+        fail($sformatf("pool status request normal %b escape %b with tracker %0d alone free, expected 0 1",
+                       pool_status.request_normal, pool_status.request_escape, t));
+      end
       issue(OP_READ_SHARED, 1, line_at(162, t), VERDICT_POOL_REQ);
       issue(OP_EVICT, 2, line_at(163, t));
       idle(30);

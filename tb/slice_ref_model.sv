@@ -996,10 +996,11 @@ module slice_ref_model import ha_pkg::*; (
           trackers_free = TRACKERS - trackers_busy(0);
           forwards_free = FORWARD_ENTRIES - forwards_busy(0);
           expected.request_normal = trackers_free >= 2;
+          expected.request_escape = trackers_free >= 1;
           expected.forward_normal = forwards_free >= 2;
           expected.forward_escape = forwards_free >= 1;
           if (pool_status != expected) begin
-            fail($sformatf("pool status %03b with %0d trackers (%0d moving) and %0d forward entries free, expected %03b",
+            fail($sformatf("pool status %04b with %0d trackers (%0d moving) and %0d forward entries free, expected %04b",
                            pool_status, trackers_free, moves.size(), forwards_free, expected));
             last_activity = cycle;
           end

@@ -138,6 +138,16 @@ module tb_mesh
     return line_busy.exists(key_of(agent, line));
   endfunction
 
+  // Queued or sent and not yet answered
+  function automatic bit is_waiting(input logic [4:0] agent, input logic [LINE_BITS-1:0] line);
+    foreach (issue_queue[i]) begin
+      if (issue_queue[i].agent == agent && issue_queue[i].line == line) begin
+        return 1'b1;
+      end
+    end
+    return is_busy(agent, line);
+  endfunction
+
   function automatic logic [11:0] issue(input logic [4:0]           agent,
                                         input logic [3:0]           opcode,
                                         input logic [LINE_BITS-1:0] line,

@@ -115,6 +115,7 @@ package ha_pkg;
 
   typedef struct packed {
     logic request_normal;
+    logic request_escape;
     logic forward_normal;
     logic forward_escape;
   } pool_status_t;

@@ -162,6 +162,7 @@ module alloc_ctrl import ha_pkg::*; #(
       pool_status <= '0;
     end else begin
       pool_status.request_normal <= at_least_two(tracker_free);
+      pool_status.request_escape <= |tracker_free;
       pool_status.forward_normal <= at_least_two(forward_free);
       pool_status.forward_escape <= |forward_free;
     end

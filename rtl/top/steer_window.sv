@@ -61,7 +61,6 @@ module steer_window import ha_pkg::*; #(
   verdict_kind_t refusal_kind;
   logic [5:0]    refusal_blocker;
   logic          refusal_retired;
-  logic          tracker_freed;
   logic          window_match;
   logic          need_restart;
 
@@ -111,10 +110,10 @@ module steer_window import ha_pkg::*; #(
   assign park_blocker  = blocker_next;
   assign park_released = notice_retired;
 
-  // A release may take the escape tracker, which frees at any retirement
+  // A release may take the escape tracker
   always_comb begin
     if (refusal_kind == VERDICT_POOL_REQ) begin
-      pool_usable = pool.request_normal || (RELEASE && tracker_freed);
+      pool_usable = RELEASE ? pool.request_escape : pool.request_normal;
     end else begin
       pool_usable = pool.forward_normal || pool.forward_escape;
     end
@@ -153,12 +152,10 @@ module steer_window import ha_pkg::*; #(
       refusal_kind    <= (verdict.kind == VERDICT_BEHIND) ? VERDICT_RETRY : verdict.kind;
       refusal_blocker <= blocker_next;
       refusal_retired <= notice_retired;
-      tracker_freed   <= retire.request_valid;
       window_match    <= 1'b0;
     end else begin
       refusal_blocker <= blocker_next;
       refusal_retired <= refusal_retired || notice_retired;
-      tracker_freed   <= tracker_freed || retire.request_valid;
       if ((mode == REFUSED) && !scan_done) begin
         window_match <= window_match || scan_hit;
       end
