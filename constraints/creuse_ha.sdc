@@ -37,9 +37,9 @@ if {$top_mode eq "func"} {
   set_case_analysis 0 [get_ports test_mode]
 }
 
-# Shift mode: scan shift on, test mode on
+# Shift mode: test mode on. scan_en stays free, since it falls for the
+# capture edge and rises again for the next shift, and is timed below.
 if {$top_mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
 }
 
@@ -123,6 +123,16 @@ set bist_budget [expr {0.4 * $clock_period}]
 set bist_outputs [get_ports {bist_done bist_fail}]
 set_output_delay {*}$core_outside -max $bist_budget $bist_outputs
 set_output_delay {*}$core_outside -min 0 $bist_outputs
+
+# In shift the tester drives scan_en with the chains, on clk. Into the
+# register chain's flops on reg_clk it is a crossing like the others
+# below, bounded to one shift period.
+if {$top_mode eq "shift"} {
+  set scan_enable [get_ports scan_en]
+  set_input_delay {*}$core_outside -max $scan_budget $scan_enable
+  set_input_delay {*}$core_outside -min 0 $scan_enable
+  set_max_delay 10000.0 -ignore_clock_latency -from $scan_enable -to [get_clocks reg_clk]
+}
 
 # Outside shift the chains carry nothing to the tester, so their ports
 # get eight core periods, as long as one shift period, with hold kept

@@ -34,9 +34,10 @@ if {$slice_mode eq "func"} {
   set_case_analysis 0 [get_ports test_mode]
 }
 
-# Shift mode: scan shift on, test mode on
+# Shift mode: test mode on. scan_en stays free, since it falls for the
+# capture edge and rises again for the next shift, and takes the port
+# budget below like the other inputs.
 if {$slice_mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
 }
 

@@ -186,7 +186,7 @@ settings are given below.
 Mode     ``clk``       ``scan_en``  ``test_mode``
 =======  ============  ===========  =============
 func     1,176.5 ps    0            0
-shift    10,000 ps     1            1
+shift    10,000 ps     free         1
 bist     1,176.5 ps    0            1
 flow     1,176.5 ps    free         free
 =======  ============  ===========  =============

@@ -268,12 +268,15 @@ Ports                  Clock        Budget          Modes
 ``reg_*`` data         ``reg_clk``  5,000           all
 ``scan_in/out[0:27]``  ``clk``      4,000           all
 ``scan_in/out[28]``    ``reg_clk``  4,000           all
+``scan_en``            ``clk``      4,000 in        shift
 ``bist_done/fail``     ``clk``      40% of period   all
 =====================  ===========  ==============  ==================
 
 Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs load 10 fF.
 Derates are 5% on cells and nets, and 10% on the spill SRAM, which has a
-typical view only. The exceptions, each with its reason, are these:
+typical view only. In shift ``scan_en`` is left free and timed, since it
+falls for the capture edge, and ``test_mode`` is held high. The
+exceptions, each with its reason, are these:
 
 * Crossings between ``clk`` and ``reg_clk`` are bounded to one core
   period with no hold check. Address, data and results are held stable
@@ -282,6 +285,9 @@ typical view only. The exceptions, each with its reason, are these:
   every mode. They are bounded to one core period with no hold check.
 * Outside shift the scan ports get eight core periods, one shift
   period, since the chains carry nothing to the tester there.
+* In shift ``scan_en`` reaches the register chain's flops on ``reg_clk``
+  as a crossing from ``clk``, bounded to one shift period with no hold
+  check.
 * In the flow, ``scan_en`` and ``test_mode`` are bounded to eight core
   periods.
 

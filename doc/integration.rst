@@ -183,7 +183,8 @@ that reaches it is served as a line of its own.
 7.1 Modes
 ---------
 
-The test pins are static in each mode and take the values below.
+The test pins take the values below in each mode. They are static,
+except ``scan_en`` in shift, which is low for each capture edge.
 
 =======  ===========  =============  ==================================
 Mode     ``scan_en``  ``test_mode``  Use

@@ -400,7 +400,8 @@ absent. The core and its traffic are not affected.
 8. Test
 =======
 
-The test pins take the values below in each mode.
+The test pins take the values below in each mode. In shift ``scan_en``
+is low for each capture edge.
 
 =========  ===========  =============  ============================
 Mode       ``scan_en``  ``test_mode``  Clocks

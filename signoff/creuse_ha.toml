@@ -57,6 +57,11 @@ input_ns  = [0.0, 4.0]              # 40% of the shift period
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
+name      = "scan_en"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]              # with the chains, in shift only
+
+[[timing.port]]
 name      = ["bist_done", "bist_fail"]
 modes     = ["func", "bist"]
 output_ns = [0.0, 0.4706]           # 40% of the core period
