@@ -12,7 +12,7 @@ proc fail {message} {
 }
 
 foreach name {FLAT_CORNER FLAT_ROLE FLAT_TOP FLAT_NETLISTS FLAT_LEFS FLAT_LIBS FLAT_SDC FLAT_MODE
-              FLAT_SPEFS FLAT_CHECKS FLAT_CLOCKS FLAT_BLOCK FLAT_BLOCK_COUNT} {
+              FLAT_SPEFS FLAT_CHECKS FLAT_CLOCKS FLAT_BLOCK FLAT_BLOCK_COUNT FLAT_SRAMS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
   }
@@ -95,6 +95,28 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# SRAM margin. Every SRAM has a typical view only and takes 10% at every
+# level, but the top's constraints name only its own SRAM, so the
+# directory SRAMs inside the slices get theirs here. Every cell outside
+# the kit's standard cells must be one of the listed SRAMs, and each
+# listed SRAM must be placed.
+set srams {}
+foreach macro [get_cells -hierarchical -filter "is_hierarchical == false && ref_name !~ *_ASAP7_75t_*"] {
+  set model [get_property $macro ref_name]
+  if {$model ni $::env(FLAT_SRAMS)} {
+    fail "[get_full_name $macro] is a $model, which takes no SRAM margin"
+  }
+  dict incr srams $model
+}
+foreach model $::env(FLAT_SRAMS) {
+  if {![dict exists $srams $model]} {
+    fail "no instance of $model"
+  }
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$model]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$model]
+}
+set sram_count [tcl::mathop::+ {*}[dict values $srams]]
+
 # A load set by the constraints counts only once the files are read again
 read_parasitics
 
@@ -128,7 +150,7 @@ foreach check $::env(FLAT_CHECKS) {
 }
 
 set cells [llength [get_cells -hierarchical -filter "is_hierarchical == false"]]
-set summary "[join $results {, }] (mode $::env(FLAT_MODE), $cells cells, clocks $::env(FLAT_CLOCKS))"
+set summary "[join $results {, }] (mode $::env(FLAT_MODE), $cells cells, $sram_count SRAMs at 10%, clocks $::env(FLAT_CLOCKS))"
 if {$failed} {
   puts "FAIL check-flat-timing $::env(FLAT_CORNER): $summary"
   exit 1

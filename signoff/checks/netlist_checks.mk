@@ -209,6 +209,7 @@ flat_spef = $(if $(filter final,$(NETCHECKS_STAGE)),$(call netchecks_signoff,$(1
 FLAT_SPEFS = . $(call flat_spef,creuse_ha,$(FLAT_CORNER)) \
              $(foreach slice,$(FLAT_SLICES),$(slice) $(call flat_spef,ha_slice,$(FLAT_CORNER)))
 FLAT_CLOCKS = $(if $(filter final,$(NETCHECKS_STAGE)),propagated,ideal)
+FLAT_SRAMS  ?= fakeram_256x64 fakeram_256x128
 
 # Both levels' netlists are written afresh, whatever the levels asked
 check-flat-timing:
@@ -224,7 +225,7 @@ flat-timing-corner:
 	FLAT_NETLISTS='$(call netchecks_netlists,creuse_ha)' FLAT_LEFS='$(FLAT_LEFS)' \
 	FLAT_LIBS='$(strip $(call netchecks_libs,$(FLAT_CORNER)))' FLAT_SDC=constraints/creuse_ha.sdc FLAT_MODE=func \
 	FLAT_SPEFS='$(strip $(FLAT_SPEFS))' FLAT_CHECKS='$(FLAT_CHECKS)' FLAT_CLOCKS=$(FLAT_CLOCKS) \
-	FLAT_BLOCK=ha_slice FLAT_BLOCK_COUNT=$(words $(FLAT_SLICES)) \
+	FLAT_BLOCK=ha_slice FLAT_BLOCK_COUNT=$(words $(FLAT_SLICES)) FLAT_SRAMS='$(FLAT_SRAMS)' \
 	  $(ROUTER_CMD) $(NETCHECKS_DIR)/flat_timing.tcl > $(FLAT_TIMING_DIR)/$(FLAT_CORNER).log 2>&1; \
 	  status=$$?; \
 	  result=$$(grep -E "^(PASS|FAIL) check-flat-timing" $(FLAT_TIMING_DIR)/$(FLAT_CORNER).log); \
@@ -240,3 +241,8 @@ check-flat-timing-negative:
 	  > $(NETCHECKS_BUILD)/flat_timing_bad.log 2>&1
 	@grep -oE "FAIL check-flat-timing SS: no parasitics for u_slice2: .*" $(NETCHECKS_BUILD)/flat_timing_bad.log
 	@echo "PASS check-flat-timing-negative: the missing slice parasitics stopped the run"
+	@! $(NETCHECKS_MAKE) flat-timing-corner FLAT_CORNER=SS FLAT_ROLE=slow FLAT_CHECKS=setup \
+	  FLAT_TIMING_DIR=$(NETCHECKS_BUILD)/flat_timing_bad FLAT_SRAMS=fakeram_256x128 \
+	  > $(NETCHECKS_BUILD)/flat_timing_bad_sram.log 2>&1
+	@grep -oE "FAIL check-flat-timing SS: .* is a fakeram_256x64, which takes no SRAM margin" $(NETCHECKS_BUILD)/flat_timing_bad_sram.log
+	@echo "PASS check-flat-timing-negative: a directory SRAM without its margin stopped the run"
