@@ -74,7 +74,6 @@
       "+test=collide",
       "+test=spill",
       "+test=stream",
-      "+test=escape",
       "+test=latency",
       "+test=workload",
       "+test=random +seed=1",

@@ -51,9 +51,10 @@ returns completions out of order in the other runs.
 3. Testbench runs
 =================
 
-The bench has twelve tests, named by their ``+test`` argument, and runs
-random with two seeds, so it makes thirteen runs. Each passes when its last
-line is ``BENCH PASS``. All thirteen together take under 40
+The bench has eleven tests, named by their ``+test`` argument, and runs
+random with two seeds, so it makes twelve runs, the most that the
+sign-off allows. Each passes when its last line is ``BENCH PASS``. All
+twelve together take under 40
 seconds in the simulator, because the netlist runs and mutants repeat them.
 The runs are listed below with what each covers: a requirement of the
 Creuse-HA requirements, a row of the Creuse-HA design review or a section
@@ -83,16 +84,17 @@ spill           full pools, escape entries, parking and a full   O1, O5, L1, L3,
                 drain order, the release queue, credits stopped
                 by a near-full FIFO
 stream          consecutive lines of one block (bits 9:6 fixed)  O2, R3,
-                at one request per cycle, spread over slices     specification 5
+                at one request per cycle, spread over slices     M3, interface 6.5,
                 and sets, the normal response entries full
-                with an Evict granted from the escape entry,
-                and an Evict behind a read taking the escape
-                tracker while completions are held
-escape          the 31 normal request trackers of one slice      M3, interface 6.5,
-                held by reads whose MemReads are held, six       specification 5.2
-                releases sent back to back, each completed on
-                the escape tracker while the reads wait, and
-                reads of the other slices granted meanwhile
+                with an Evict granted from the escape entry,     specification 5
+                an Evict behind a read taking the escape         and 5.2
+                tracker while completions are held, then after
+                a core reset the 31 normal request trackers of
+                one slice held by reads whose MemReads are
+                held, six releases sent back to back, each
+                completed on the escape tracker while the reads
+                wait, and reads of the other slices granted
+                meanwhile
 core_reset      ``rst_n`` in mid-traffic with a register access  L2, L5, R4,
                 in flight, quiet ports during reset, credits     interface 7.1
                 after the directory clear, a request with the

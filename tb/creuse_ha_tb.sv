@@ -1272,12 +1272,22 @@ module creuse_ha_tb;
     wait_quiet();
     response_escape();
     tracker_escape();
-    u_memory.read_latency = 95;
+
+    // Releases behind a full request pool, from an empty directory
+    core_reset(20);
+    wait_credits();
+    wait_ready();
+    set_home_node();
+    open_region();
+    release_escape();
+    u_memory.read_latency   = 95;
+    u_memory.write_latency  = 95;
+    u_memory.latency_spread = 0;
     finish_run();
   endtask
 
   // ------------------------------------------------------------------
-  // Run escape
+  // Releases and the escape tracker (part of run stream)
   // ------------------------------------------------------------------
   localparam logic [1:0]  ESCAPE_SLICE = 2'd2;
   localparam int unsigned ESCAPE_FIRST = 40000;
@@ -1289,7 +1299,7 @@ module creuse_ha_tb;
   // Reads hold the 31 normal trackers of one slice, and releases sent back to back must take the
   // escape tracker in turn. The first two share a set, so the second's lookup waits for the first's
   // directory write and its refusal reaches the top after the first has left the tracker.
-  task automatic run_escape();
+  task automatic release_escape();
     logic [4:0]           release_agent[RELEASES]  = '{5'd25, 5'd24, 5'd27, 5'd29, 5'd26, 5'd31};
     logic [3:0]           release_opcode[RELEASES] = '{MESH_EVICT, MESH_WRITE_BACK, MESH_EVICT, MESH_EVICT,
                                                        MESH_WRITE_BACK, MESH_EVICT};
@@ -1299,7 +1309,6 @@ module creuse_ha_tb;
     longint unsigned      first;
     int                   releases_left = RELEASES;
     int                   reads_left    = OTHER_READS;
-    bring_up();
     u_memory.read_latency   = 30;
     u_memory.write_latency  = 20;
     u_memory.latency_spread = 0;
@@ -1378,7 +1387,7 @@ module creuse_ha_tb;
                      u_mesh.comps - comps_before, u_mesh.outstanding(), RELEASES + OTHER_READS));
     end
     release_holds();
-    finish_run();
+    wait_quiet();
   endtask
 
   // ------------------------------------------------------------------
@@ -1848,7 +1857,6 @@ module creuse_ha_tb;
       "collide":    run_collide();
       "spill":      run_spill();
       "stream":     run_stream();
-      "escape":     run_escape();
       "core_reset": run_core_reset();
       "reg_reset":  run_reg_reset();
       "bist":       run_bist();
