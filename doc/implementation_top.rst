@@ -679,8 +679,14 @@ clock buffers over the middle of the column, so that the lower SRAM's
 clock could run down over the upper SRAM, it ended 11 edges over.
 Holding both SRAM clock nets to M6 and M7, or to M5 to M7, left 2 edges
 over, one of them still in the strip, so the strip's mouth is full with
-the SRAMs' own signal nets (run R5). Note that the top therefore again
-misses the rule of no overflow at global route, by 2 edges.
+the SRAMs' own signal nets (run R5).
+
+With the RTL of the release re-offer repair, whose layout differs from
+run R4's, the final global route ends with no edge over the reserve,
+after one edge over in the incremental route after power recovery
+(run R6). The rule of no overflow at global route is met there. Detailed
+routing of run R6 ended with no violation (the sign-off's routing check
+found 0 violations and 0 shorts).
 
 2.13 Results by stage
 ---------------------

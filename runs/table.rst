@@ -73,4 +73,8 @@ C10     both        CI           n/a                                            
 R5      ha_slice    release run  +47.6      0           +16.4 FF  0          0      4,362        ``r5_release_clean_clone``
 R5      creuse_ha   release run  +105.8     0           +14.3 FF  2 edges    0      8,359        ``r5_release_clean_clone``
 C11     both        CI           n/a                                                             ``c11_ci_clean_clone``
+C12     both        CI           n/a                                                             ``c12_ci_clean_clone``
+R6      ha_slice    sign-off     +64.7      0           +17.8 FF  0          0      4,372        ``r6_release_repairs``
+R6      creuse_ha   sign-off     +69.2      0           +9.0 FF   0          0      8,338        ``r6_release_repairs``
+F7      both        own checks   +63 flat   0           +9 FF                                    ``r6_release_repairs``
 ======  ==========  ===========  =========  ==========  ========  =========  =====  ===========  ==============================

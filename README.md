@@ -12,22 +12,20 @@ hardened slice `ha_slice` and 18 SRAMs in all.
 
 ![creuse_ha, routed: four slices in a row, north and south bands, spill SRAMs in the west column](runs/creuse_ha_final.png)
 
-**Status: not signed off.** The slice's whole sign-off run gives SIGNOFF
-PASS, also at the release bars (runs S11 and S12), and again from a
-clean build (runs R2 and R5). The top's whole run gives SIGNOFF OPEN
-(runs R4 and R5): 28 checks pass, and the one that stays open is the top's mutants, where
-the bench catches 25 of 30 against a bar of 26 and the command's proofs,
-which would set aside mutants that change no output, stop at time limits
-that its own setting for large designs does not raise (a `tool:` row,
-below, in `signoff/pending`). The top's final global route also ends 2
-gcell edges over its reserve, an open item of the project's own
-(below). The figures below come from one whole run,
-`make signoff`, in a clean clone of commit `10c1a2a` with an empty
-build folder (run R5). It rebuilt both layouts byte for byte as runs
-R2 and R4 had made them, gave SIGNOFF PASS for the slice and the same
-SIGNOFF OPEN for the top, and every project check passed. The few
-figures that come from other runs name them in their row
-(`runs/table.rst`).
+**Status: not signed off.** The figures below come from run R6, the
+layout of the RTL at commit `6441a8e`, which a clean clone of commit
+`f2789a2` rebuilt byte for byte (DEF, netlists and SPEF; the GDS differ
+only in their dates), signed off at commit `d8a254a` (the later commits
+change documents, records, the pending list and tool notes only). The slice gives SIGNOFF PASS
+(run R6; at the release bars in runs S11 and S12). The top's run ended
+SIGNOFF FAIL: 27 checks pass, the mutants stay open on their `tool:`
+row (25 of 30 against a bar of 26), and the electrical check finds one
+pin over the slew limit, the input of the output buffer of `reg_rdata[17]`
+at 329.5 ps against 320 ps at SS (322.6 ps at TT), in every mode. That
+miss is new in this layout and is listed below; no repair was run. The
+top's final global route now ends with no edge over its reserve. The
+whole `make signoff` was not repeated from a clean clone at this commit,
+as it was in run R5 for the previous layout.
 
 ## Targets and results
 
@@ -35,77 +33,111 @@ The customer's targets are compared below with the measured figures.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock | 850 MHz (1.1765 ns) at SS 0.63 V 100 C | setup +47.6 ps slice, +105.8 ps top, +47 ps flat | R5 |
-| Hold at SS and FF | no violation | +16.4 ps slice, +14.3 ps top, +14 ps flat (FF) | R5 |
+| Clock | 850 MHz (1.1765 ns) at SS 0.63 V 100 C | setup +64.7 ps slice, +69.2 ps top, +63 ps flat with every SRAM at 10% | R6 |
+| Hold at SS and FF | no violation | +17.8 ps slice, +9.0 ps top (FF, shift mode, from `scan_en`), +9 ps flat (FF) | R6 |
 | Throughput | one request per cycle at a 95-cycle round trip | 1.0000 requests per cycle | bench `workload` |
 | Latency | at most 12 cycles | 11 cycles | bench `latency` |
-| Cells | about 111,000 | 143,928 routed (4 x 24,301 slice, 46,724 top) | R5 |
+| Cells | about 111,000 | 143,869 routed (4 x 24,483 slice, 45,937 top) | R6 |
 | Request trackers | 16 to 32 | 32 | S1 |
-| SRAMs | 18 | 18 | R5 |
-| SLVT share | at most 28% | 2.5% of the routed block | R5 |
-| Idle cell power | at most 15% of full load | block 8.4% (1.770 of 21.183 mW), slice 7.2% | R5 |
-| Static IR drop at peak | top 1.7%, slice 0.7% | top 0.59% VDD and 0.75% VSS, slice 0.41% and 0.43% | R5 |
-| Static IR drop at 1.25 times peak | 3% a rail, both levels | 1.24% VDD, 1.48% VSS, with maps in `runs/ir_*.png` | R5 |
-| Outline | 1.2:1, channels at most 12 um | 303.91 x 253.26 um (1.200:1), 11.02 um | R5 |
-| Starting utilization | 53% | 51.4% over the core | R5 |
-| Layers | slice M1 to M6, top M1 to M7, M8 and M9 power | as required | R5 |
-| Global-route overflow | none | slice 0; top 2 edges, each one track over the reserve, none over the tracks (open) | R5 |
-| DRC, LVS | clean | slice and top clean | R5 |
-| Scan | chains of at most 1,600 flops, flushed | 29 chains, longest 1,561, all flushed on the final netlists | R5 |
-| BIST | passes on the final netlists, fails on a planted fault | slice 2,566 and top 2,569 cycles, no fail; planted stuck bits found | R5, S8, T11 |
-| Mutants | 26 of 30, 14 of 20 | slice 28 and 19 (27 and 18 by the top's bench alone, as a release counts), top 25 and 19 | R5, S12 |
-| Coverage | 90% of lines and branches | top 100% and 99.44%, slice 100% and 99.64% | R5 |
+| SRAMs | 18 | 18 | R6 |
+| SLVT share | at most 28% | 3.4% of the routed block | R6 |
+| Idle cell power | at most 15% of full load | block 8.8% (1.822 of 20.790 mW) | R6 |
+| Static IR drop at peak | top 1.7%, slice 0.7% | top 0.66% VDD and 0.72% VSS, slice 0.36% and 0.34% | R6 |
+| Static IR drop at 1.25 times peak | 3% a rail, both levels | 1.27% VDD, 1.33% VSS, with maps in `runs/ir_*.png` | R6 |
+| Outline | 1.2:1, channels at most 12 um | 303.91 x 253.26 um (1.200:1), 11.02 um | R6 |
+| Starting utilization | 53% | 51.3% over the core | R6 |
+| Layers | slice M1 to M6, top M1 to M7, M8 and M9 power | as required | R6 |
+| Global-route overflow | none | slice 0, top 0 edges over the reserve | R6 |
+| DRC, LVS | clean | slice and top clean | R6 |
+| Slew and load | within the sign-off limits | slice clean; top one pin at 329.5 ps against 320 ps (open) | R6 |
+| Scan | chains of at most 1,600 flops, flushed | 29 chains, longest 1,569, all flushed on the final netlists | R6 |
+| BIST | passes on the final netlists, fails on a planted fault | slice 2,566 and top 2,569 cycles, no fail; planted stuck bits found | R6, S8, T11 |
+| Mutants | 26 of 30, 14 of 20 | slice 28 and 19 (27 and 18 by the top's bench alone, as a release counts, run S12), top 25 and 19 (open) | R6, S12 |
+| Coverage | 90% of lines and branches | top 100% and 99.44%, slice 100% and 99.64% | R6 |
 
 ## What is closed and what is open
 
 Closed: the RTL of both levels with a self-checking testbench of twelve
 runs and a slice-level bench, two protocol models, constraints for the
-`func`, `shift` and `bist` modes, both levels routed to GDS with scan
-chains, clock gates (a root gate in each slice and one for the top's
-bands) and a bump-fed grid, the slice's whole sign-off, also at the
-release bars, and the top's timing, electrical, clock, crossing, power,
-IR, DRC, LVS, equivalence and gate-level checks in every mode and
-corner. The scan chains are stitched by clock gate, which took the
-block's hold buffers from 18,326 to 4,132 (runs R2 and R4, counting the
-cells that hold repair added). The top's placement again estimates its
-routed slack (+89.0 ps placed, +88.8 ps after detailed routing, run R4),
-since setup repair now follows the placer's slew buffering, and its
-spill SRAMs are clocked within 4 ps of the registers that write them.
-The project's own checks pass on the final netlists (runs F6 and R5): the
-four-state reset run, the scan flush through all 29 chains, BIST, flat
-timing across the hierarchy, SLVT share, idle against full-load power,
-the drop maps at 1.25 times peak, and the floorplan targets.
+`func`, `shift` and `bist` modes (with `scan_en` free and timed in
+`shift`), both levels routed to GDS with scan chains, clock gates (a
+root gate in each slice and one for the top's bands) and a bump-fed
+grid, the slice's whole sign-off, also at the release bars, and the
+top's timing, clock, crossing, power, IR, DRC, LVS, equivalence and
+gate-level checks in every mode and corner (run R6). A release refused
+for a full request pool is offered again as soon as the escape tracker
+is free; run `stream` of the bench fails on the previous RTL and passes
+on this one. The structure check's allowances name the reserved and
+unused port bits one by one, and the flat timing check gives all 18
+SRAMs their 10% margin. The top's final global route ends with no edge
+over the reserve (run R6). The scan chains are stitched by clock gate,
+which took the block's hold buffers from 18,326 to 4,132 (runs R2 and
+R4, counting the cells that hold repair added). The project's own checks
+pass on the final netlists of run R6: the four-state reset run, the
+scan flush through all 29 chains, BIST, flat timing across the
+hierarchy, SLVT share, idle against full-load power, the drop maps at
+1.25 times peak, and the floorplan targets.
 
-Open, with its figure in `signoff/pending`:
+Open:
 
-- the top's mutants, 25 of 30 against 26 (runs T11 to T13, R1, R3 to R5),
-  listed as a fault of the sign-off command (a `tool:` row). The check
-  sets aside a mutant that a proof shows to change no output, but its
-  proofs keep CPU limits of 20 and 60 s that its `patience` setting
-  does not multiply, although its help says that setting multiplies
-  every time-out (run T12, tried again in run V5), and on this top the
-  proofs of all survivors stop undecided. Two survivors only keep a
-  slice's clock gate open or drop a redundant term of the bands' wake,
-  the kind that a finished proof would be expected to set aside. Of the
-  other three, one changes slice 0's ready only when BIST starts in the
-  last cycle of the directory clear, after which no credit is ever
-  returned, one moves the slice's pool status by a cycle, which only
-  retimes the replay of a refused request, and one needs 2^26 parity
-  events. The project's own check in its place: with each survivor
-  switched on, every output port of the twelve bench runs is the same
-  as without it in every cycle (run V3).
+- the top's electrical check (run R6): the input of `load_slew12548`,
+  the output buffer of `reg_rdata[17]`, sees a 329.5 ps transition at
+  SS against the 320 ps limit (322.6 ps at TT), in all three modes. The
+  net runs about 176 um up the west edge, from a `BUFx16f` at
+  (1.7, 20.0) um to that buffer by the pin at (1.9, 195.8) um. The
+  flow's slew repair, which works from its own parasitic estimates,
+  left it, and the sign-off's extraction puts it over. A repair by an
+  ECO on the routed database (a buffer half way, or the buffer moved
+  towards its driver) was not made in this session. It is not on the
+  pending list, so the top's verdict is SIGNOFF FAIL.
 
-- the top's final global route, which ends with 2 gcell edges over the
-  reserve, each one track over with free tracks left, in the routing
-  strip beside the upper spill SRAM, where the SRAMs' 532 nets climb
-  into the north band (run R4). Detailed routing clears them with no
-  violation. Run R3 had ended with none, after partial blockages over
-  the band's corner and each channel, and the placement repair and SRAM
-  clock buffers of run R4 moved them. Keeping the routing reserve over
-  the rows alone gave 71, and the SRAM clock buffers over the middle of
-  the column 11 (run R4), and holding the SRAM clock nets to the upper
-  layers 2, one still in the strip (run R5). The slice ends with none
-  (run R2).
+- the top's mutants, 25 of 30 against 26 (runs T11 to T13, R1, R3 to R6,
+  CI run C12), listed in `signoff/pending` as a fault of the sign-off
+  command (a `tool:` row). The check sets aside a mutant that a proof
+  shows to change no output, but its proofs keep CPU limits of 20 and
+  60 s that its `patience` setting does not multiply, although its help
+  says that setting multiplies every time-out (run T12, tried again in
+  run V5), and on this top the proofs of all survivors stop undecided.
+  Two survivors only keep a slice's clock gate open or drop a redundant
+  term of the bands' wake, the kind that a finished proof would be
+  expected to set aside. Of the other three, one changes slice 0's
+  ready only when BIST starts in the last cycle of the directory clear,
+  after which no credit is ever returned, one moves the slice's pool
+  status by a cycle, which only retimes the replay of a refused
+  request, and one needs 2^26 parity events. The project's own check in
+  its place: with each survivor switched on, every output port of the
+  twelve bench runs is the same as without it in every cycle (run V3).
+  That check ran before the release repair and the release test at the
+  end of run `stream`, and was not repeated on this RTL.
+
+- a clean-clone run of the whole `make signoff` at this commit. Run R6
+  rebuilt both layouts from a clean clone and compared them, and signed
+  them off in the working build; the hand-off views (`make views`) were
+  not written again for this layout.
+
+Weaknesses found and not mended:
+
+- the slice bench's random run fails for some seeds that sign-off does
+  not run (`+seed=2` and `+seed=4` pass): with the four-state simulator
+  `+seed=4` fails under simulator seeds 1 and 3, and with the sign-off's
+  two-state simulator 24 of the seeds 1 to 60 fail. A diagnosis traced
+  these to the bench's reference model being stricter than the
+  specification (its retry check ignores a way-holder blocker, one
+  decision cycle is counted one late, final Invalid states are taken as
+  holders, and it compares an exact cycle-6 view), not to the RTL; a
+  corrected model passed all 116 four-state runs tried, but four
+  two-state seeds (12, 48, 80 and 99) still failed on blocker compares
+  that were not explained. The correction is not in the tree.
+- the release test relies on the pipeline's timing: the first two
+  releases share a set, so that the second's refusal reaches the top
+  after the first has left the escape tracker.
+- a release that can never be served still stalls every slice, since
+  the ingress takes no request while a release waits (a rule of the
+  specification).
+- the benches report failure by their printed lines, and the simulator
+  exits 0 either way; the sign-off reads the `BENCH PASS` line.
+- the bench's memory model, when holding completions, also holds
+  writes.
 
 The slice met its mutant bars only with its own bench until run V2.
 The top's bench, which a release counts for the slice, now catches 27 of
@@ -116,10 +148,13 @@ its sign-off at the release bars (runs S10 and S12).
 
 The RTL is frozen at commit `3442329`. After it, an RTL change needs a
 reason from a report, a review or a failing test, written in its commit
-message, and CI runs coverage as well as mutants. Two such changes were
-made to the top: reset synchronizers without the scan bypass (commit
-`1b15eec`, for the crossing check of run T6) and the root clock gate of
-the bands (commit `5887c10`, for the idle power of run P2). The measured
+message, and CI runs coverage as well as mutants. Three such changes
+were made: reset synchronizers without the scan bypass (commit
+`1b15eec`, for the crossing check of run T6), the root clock gate of
+the bands (commit `5887c10`, for the idle power of run P2), and the
+re-offer of a refused release when the escape tracker is free, with the
+pool status bit that reports it (commit `6441a8e`, for a failing bench
+test). The measured
 outlines, to join the limits, are listed below.
 
 | Level | Die | Core |
@@ -137,7 +172,8 @@ It runs the sign-off command's lock, design, bench and mutant checks, the
 slice through global placement with its equivalence check, early sign-off
 of both levels, the four-state run and the slice's floorplan targets.
 From a clean clone it takes about 20 minutes (1,260 s in run C10 and
-1,189 s in run C11, against an aim of 20 minutes), most of it in the
+1,189 s in run C11, against an aim of 20 minutes; 2,197 s in run C12 on six
+cores beside a sign-off run), most of it in the
 sign-off command's build of the bench, which runs four jobs whatever
 `-j` it is given.
 `make gds` builds both levels to GDS, `make views` writes the hand-off
