@@ -67,6 +67,10 @@ ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             OPENROAD_EXE=$(ROUTER_EXE) \
             DONT_USE_CELLS='$(strip $(LAYOUT_DONT_USE))'
 
+# Extraction as sign-off makes it, for the repair of slew and load on
+# the routed design
+export EXTRACTOR_CMD := openroad -exit -no_init
+
 # Timing repair on the extracted routes, sourced by the flow's hook after
 # detailed routing
 export ROUTED_REPAIR_TCL  := $(abspath tools/routed_repair.tcl)
