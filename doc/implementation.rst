@@ -281,7 +281,15 @@ between registers.
 Signals are routed on M2 to M6 and clocks on M4 to M6. Global routing
 keeps the platform's layer adjustment of 0.25. After detailed routing the
 timing is repaired once more on extracted wires with a hold margin of
-10 ps. The routed slice found nothing to mend there. The results are
+10 ps. The routed slice found nothing to mend there.
+
+Slew and capacitance are then checked on a SPEF of the routed design
+from the open extractor that sign-off also runs, because the router's
+own extraction spreads a long wire's coupling along it and reads such
+nets faster. Every pin within 5% of its slew or capacitance limit gets
+a buffer half way along its wire, or at the nearest free place, and the
+changed nets are routed and extracted again, for at most three rounds.
+The routed slice has no pin within that margin (run R7). The results are
 given below.
 
 ================================  ==========

@@ -688,6 +688,17 @@ after one edge over in the incremental route after power recovery
 routing of run R6 ended with no violation (the sign-off's routing check
 found 0 violations and 0 shorts).
 
+After detailed routing, slew and capacitance are checked on a SPEF of
+the routed top from the open extractor that sign-off also runs, as at
+the slice (section 1.9), with the same 5% margin below each limit. The
+router's own extraction spreads a long wire's coupling along the wire,
+and read the feed of ``reg_rdata[17]``'s output buffer, 176 um up the
+west edge past the spill SRAMs beside a busy neighbour, at 195 ps where
+the open extractor gives 330 ps against the 320 ps limit. The check
+puts a ``BUFx8`` on that feed, which finds its place by the driver,
+because the SRAM column leaves no row half way, and the rerouted net
+then ends at 246 ps or less everywhere in the top (run R7).
+
 2.13 Results by stage
 ---------------------
 

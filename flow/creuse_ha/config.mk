@@ -96,6 +96,12 @@ export POST_FILLCELL_TCL     = $(TOP_FLOW_DIR)post_fillcell.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export SKIP_REPORT_METRICS   = 1
 
+# Slew and load are checked again after routing on the open extractor's
+# SPEF, which sign-off also reads, and mended down to these percentages
+# below each limit (Creuse-HA implementation, section 2.12)
+export EXTRACTED_SLEW_MARGIN = 5
+export EXTRACTED_CAP_MARGIN  = 5
+
 # ---------------------------------------------------------------------
 # Final report and GDS
 # ---------------------------------------------------------------------

@@ -82,6 +82,13 @@ export PRE_GLOBAL_ROUTE_TCL  = $(SLICE_FLOW_DIR)pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(SLICE_FLOW_DIR)post_global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(SLICE_FLOW_DIR)post_detail_route.tcl
 export POST_FILLCELL_TCL     = $(SLICE_FLOW_DIR)post_fillcell.tcl
+
 export SKIP_REPORT_METRICS   = 1
+
+# Slew and load are checked again after routing on the open extractor's
+# SPEF, which sign-off also reads, and mended down to these percentages
+# below each limit (Creuse-HA implementation, section 1.9)
+export EXTRACTED_SLEW_MARGIN = 5
+export EXTRACTED_CAP_MARGIN  = 5
 
 export NUM_CORES = 4

@@ -8,5 +8,6 @@ source $::env(COMMON_DIR)/stage_def.tcl
 if {[info exists ::env(ROUTED_REPAIR_TCL)]} {
   source $::env(ROUTED_REPAIR_TCL)
 }
+source $::env(COMMON_DIR)/extracted_limits.tcl
 
 write_stage_def 5_2_route
