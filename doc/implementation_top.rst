@@ -693,11 +693,11 @@ the routed top from the open extractor that sign-off also runs, as at
 the slice (section 1.9), with the same 5% margin below each limit. The
 router's own extraction spreads a long wire's coupling along the wire,
 and read the feed of ``reg_rdata[17]``'s output buffer, 176 um up the
-west edge past the spill SRAMs beside a busy neighbour, at 195 ps where
-the open extractor gives 330 ps against the 320 ps limit. The check
-puts a ``BUFx8`` on that feed, which finds its place by the driver,
-because the SRAM column leaves no row half way, and the rerouted net
-then ends at 246 ps or less everywhere in the top (run R7).
+west edge past the spill SRAMs beside two neighbours that it couples to,
+at 195 ps where the open extractor gives 330 ps against the 320 ps
+limit. The check puts a ``BUFx8`` on that feed, which finds its place by
+the driver, because the SRAM column leaves no row half way. With the
+net routed again, the worst slew in the top is 245.8 ps (run R7).
 
 2.13 Results by stage
 ---------------------

@@ -77,4 +77,9 @@ C12     both        CI           n/a                                            
 R6      ha_slice    sign-off     +64.7      0           +17.8 FF  0          0      4,372        ``r6_release_repairs``
 R6      creuse_ha   sign-off     +69.2      0           +9.0 FF   0          0      8,338        ``r6_release_repairs``
 F7      both        own checks   +63 flat   0           +9 FF                                    ``r6_release_repairs``
+R7      ha_slice    sign-off     +64.7      0           +17.8 FF  0          0      4,372        ``r7_extracted_limits``
+R7      creuse_ha   sign-off     +69.2      0           +9.0 FF   0          0      8,338        ``r7_extracted_limits``
+F8      both        own checks   +63 flat   0           +9 FF                                    ``r7_extracted_limits``
+C13     both        CI           n/a                                                             ``c13_ci_clean_clone``
+V6      creuse_ha   mutants      n/a                                                             ``v6_survivor_port_traces``
 ======  ==========  ===========  =========  ==========  ========  =========  =====  ===========  ==============================

@@ -12,20 +12,14 @@ hardened slice `ha_slice` and 18 SRAMs in all.
 
 ![creuse_ha, routed: four slices in a row, north and south bands, spill SRAMs in the west column](runs/creuse_ha_final.png)
 
-**Status: not signed off.** The figures below come from run R6, the
-layout of the RTL at commit `6441a8e`, which a clean clone of commit
-`f2789a2` rebuilt byte for byte (DEF, netlists and SPEF; the GDS differ
-only in their dates), signed off at commit `d8a254a` (the later commits
-change documents, records, the pending list and tool notes only). The slice gives SIGNOFF PASS
-(run R6; at the release bars in runs S11 and S12). The top's run ended
-SIGNOFF FAIL: 27 checks pass, the mutants stay open on their `tool:`
-row (25 of 30 against a bar of 26), and the electrical check finds one
-pin over the slew limit, the input of the output buffer of `reg_rdata[17]`
-at 329.5 ps against 320 ps at SS (322.6 ps at TT), in every mode. That
-miss is new in this layout and is listed below; no repair was run. The
-top's final global route now ends with no edge over its reserve. The
-whole `make signoff` was not repeated from a clean clone at this commit,
-as it was in run R5 for the previous layout.
+**Status: not signed off.** The figures below come from run R7, a
+`make signoff` of commit `4d0c244` from a clean clone (the later commits
+change only documents, run records and the pending list). The slice gives
+SIGNOFF PASS. The top gives SIGNOFF OPEN: 28 checks pass, and its
+mutants stay open on their `tool:` row (25 of 30 against a bar of 26),
+a fault of the sign-off command's proofs that the pending list
+describes. The project's own checks pass on the final netlists of the
+same run.
 
 ## Targets and results
 
@@ -33,27 +27,27 @@ The customer's targets are compared below with the measured figures.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock | 850 MHz (1.1765 ns) at SS 0.63 V 100 C | setup +64.7 ps slice, +69.2 ps top, +63 ps flat with every SRAM at 10% | R6 |
-| Hold at SS and FF | no violation | +17.8 ps slice, +9.0 ps top (FF, shift mode, from `scan_en`), +9 ps flat (FF) | R6 |
+| Clock | 850 MHz (1.1765 ns) at SS 0.63 V 100 C | setup +64.7 ps slice, +69.2 ps top, +63 ps flat with every SRAM at 10% | R7 |
+| Hold at SS and FF | no violation | +17.8 ps slice, +9.0 ps top (FF, shift mode, from `scan_en`), +9 ps flat (FF) | R7 |
 | Throughput | one request per cycle at a 95-cycle round trip | 1.0000 requests per cycle | bench `workload` |
 | Latency | at most 12 cycles | 11 cycles | bench `latency` |
-| Cells | about 111,000 | 143,869 routed (4 x 24,483 slice, 45,937 top) | R6 |
+| Cells | about 111,000 | 143,870 routed (4 x 24,483 slice, 45,938 top) | R7 |
 | Request trackers | 16 to 32 | 32 | S1 |
-| SRAMs | 18 | 18 | R6 |
-| SLVT share | at most 28% | 3.4% of the routed block | R6 |
-| Idle cell power | at most 15% of full load | block 8.8% (1.822 of 20.790 mW) | R6 |
-| Static IR drop at peak | top 1.7%, slice 0.7% | top 0.66% VDD and 0.72% VSS, slice 0.36% and 0.34% | R6 |
-| Static IR drop at 1.25 times peak | 3% a rail, both levels | 1.27% VDD, 1.33% VSS, with maps in `runs/ir_*.png` | R6 |
-| Outline | 1.2:1, channels at most 12 um | 303.91 x 253.26 um (1.200:1), 11.02 um | R6 |
-| Starting utilization | 53% | 51.3% over the core | R6 |
-| Layers | slice M1 to M6, top M1 to M7, M8 and M9 power | as required | R6 |
-| Global-route overflow | none | slice 0, top 0 edges over the reserve | R6 |
-| DRC, LVS | clean | slice and top clean | R6 |
-| Slew and load | within the sign-off limits | slice clean; top one pin at 329.5 ps against 320 ps (open) | R6 |
-| Scan | chains of at most 1,600 flops, flushed | 29 chains, longest 1,569, all flushed on the final netlists | R6 |
-| BIST | passes on the final netlists, fails on a planted fault | slice 2,566 and top 2,569 cycles, no fail; planted stuck bits found | R6, S8, T11 |
-| Mutants | 26 of 30, 14 of 20 | slice 28 and 19 (27 and 18 by the top's bench alone, as a release counts, run S12), top 25 and 19 (open) | R6, S12 |
-| Coverage | 90% of lines and branches | top 100% and 99.44%, slice 100% and 99.64% | R6 |
+| SRAMs | 18 | 18 | R7 |
+| SLVT share | at most 28% | 3.4% of the routed block | R7 |
+| Idle cell power | at most 15% of full load | block 8.8% (1.822 of 20.790 mW) | R7 |
+| Static IR drop at peak | top 1.7%, slice 0.7% | top 0.66% VDD and 0.72% VSS, slice 0.36% and 0.34% | R7 |
+| Static IR drop at 1.25 times peak | 3% a rail, both levels | 1.27% VDD, 1.33% VSS, with maps in `runs/ir_*.png` | R7 |
+| Outline | 1.2:1, channels at most 12 um | 303.91 x 253.26 um (1.200:1), 11.02 um | R7 |
+| Starting utilization | 53% | 51.3% over the core | R7 |
+| Layers | slice M1 to M6, top M1 to M7, M8 and M9 power | as required | R7 |
+| Global-route overflow | none | slice 0, top 0 edges over the reserve | R7 |
+| DRC, LVS | clean | slice and top clean | R7 |
+| Slew and load | within the sign-off limits | slice and top clean, worst slew 245.8 ps in the top against 320 ps | R7 |
+| Scan | chains of at most 1,600 flops, flushed | 29 chains, longest 1,569, all flushed on the final netlists | R7 |
+| BIST | passes on the final netlists, fails on a planted fault | slice 2,566 and top 2,569 cycles, no fail; planted stuck bits found | R7, S8, T11 |
+| Mutants | 26 of 30, 14 of 20 | slice 28 and 19 (27 and 18 by the top's bench alone, as a release counts, run S12), top 25 and 19 (open) | R7, S12 |
+| Coverage | 90% of lines and branches | top 100% and 99.44%, slice 100% and 99.64% | R7 |
 
 ## What is closed and what is open
 
@@ -63,57 +57,45 @@ runs and a slice-level bench, two protocol models, constraints for the
 `shift`), both levels routed to GDS with scan chains, clock gates (a
 root gate in each slice and one for the top's bands) and a bump-fed
 grid, the slice's whole sign-off, also at the release bars, and the
-top's timing, clock, crossing, power, IR, DRC, LVS, equivalence and
-gate-level checks in every mode and corner (run R6). A release refused
-for a full request pool is offered again as soon as the escape tracker
-is free; run `stream` of the bench fails on the previous RTL and passes
-on this one. The structure check's allowances name the reserved and
-unused port bits one by one, and the flat timing check gives all 18
+top's timing, electrical, clock, crossing, power, IR, DRC, LVS,
+equivalence and gate-level checks in every mode and corner (run R7).
+After routing, each level checks slew and capacitance again on the
+SPEF of the open extractor that sign-off also runs, and buffers every
+pin within 5% of its limit, because the router's own extraction reads
+long, strongly coupled nets faster than sign-off (run R7). A release
+refused for a full request pool is offered again as soon as the escape
+tracker is free; run `stream` of the bench fails on the previous RTL and
+passes on this one. The structure check's allowances name the reserved
+and unused port bits one by one, and the flat timing check gives all 18
 SRAMs their 10% margin. The top's final global route ends with no edge
-over the reserve (run R6). The scan chains are stitched by clock gate,
-which took the block's hold buffers from 18,326 to 4,132 (runs R2 and
-R4, counting the cells that hold repair added). The project's own checks
-pass on the final netlists of run R6: the four-state reset run, the
-scan flush through all 29 chains, BIST, flat timing across the
-hierarchy, SLVT share, idle against full-load power, the drop maps at
-1.25 times peak, and the floorplan targets.
+over the reserve. The scan chains are stitched by clock gate, which took
+the block's hold buffers from 18,326 to 4,132 (runs R2 and R4, counting
+the cells that hold repair added). The project's own checks pass on the
+final netlists of run R7: the four-state reset run, the scan flush
+through all 29 chains, BIST, flat timing across the hierarchy, SLVT
+share, idle against full-load power, the drop maps at 1.25 times peak,
+and the floorplan targets. `make signoff` ran whole from a clean clone
+in run R7, with the hand-off views.
 
 Open:
 
-- the top's electrical check (run R6): the input of `load_slew12548`,
-  the output buffer of `reg_rdata[17]`, sees a 329.5 ps transition at
-  SS against the 320 ps limit (322.6 ps at TT), in all three modes. The
-  net runs about 176 um up the west edge, from a `BUFx16f` at
-  (1.7, 20.0) um to that buffer by the pin at (1.9, 195.8) um. The
-  flow's slew repair, which works from its own parasitic estimates,
-  left it, and the sign-off's extraction puts it over. A repair by an
-  ECO on the routed database (a buffer half way, or the buffer moved
-  towards its driver) was not made in this session. It is not on the
-  pending list, so the top's verdict is SIGNOFF FAIL.
-
-- the top's mutants, 25 of 30 against 26 (runs T11 to T13, R1, R3 to R6,
-  CI run C12), listed in `signoff/pending` as a fault of the sign-off
-  command (a `tool:` row). The check sets aside a mutant that a proof
-  shows to change no output, but its proofs keep CPU limits of 20 and
-  60 s that its `patience` setting does not multiply, although its help
-  says that setting multiplies every time-out (run T12, tried again in
-  run V5), and on this top the proofs of all survivors stop undecided.
-  Two survivors only keep a slice's clock gate open or drop a redundant
-  term of the bands' wake, the kind that a finished proof would be
-  expected to set aside. Of the other three, one changes slice 0's
-  ready only when BIST starts in the last cycle of the directory clear,
-  after which no credit is ever returned, one moves the slice's pool
-  status by a cycle, which only retimes the replay of a refused
+- the top's mutants, 25 of 30 against 26 (runs T11 to T13, R1, R3 to R7,
+  CI runs C12 and C13), listed in `signoff/pending` as a fault of the
+  sign-off command (a `tool:` row). The check sets aside a mutant that a
+  proof shows to change no output, but its proofs keep CPU limits of 20
+  and 60 s that its `patience` setting does not multiply, although its
+  help says that setting multiplies every time-out (run T12, tried again
+  in run V5), and on this top the proofs of all survivors stop
+  undecided. Two survivors only keep a slice's clock gate open or drop a
+  redundant term of the bands' wake, the kind that a finished proof
+  would be expected to set aside. Of the other three, one changes slice
+  0's ready only when BIST starts in the last cycle of the directory
+  clear, after which no credit is ever returned, one moves the slice's
+  pool status by a cycle, which only retimes the replay of a refused
   request, and one needs 2^26 parity events. The project's own check in
   its place: with each survivor switched on, every output port of the
-  twelve bench runs is the same as without it in every cycle (run V3).
-  That check ran before the release repair and the release test at the
-  end of run `stream`, and was not repeated on this RTL.
-
-- a clean-clone run of the whole `make signoff` at this commit. Run R6
-  rebuilt both layouts from a clean clone and compared them, and signed
-  them off in the working build; the hand-off views (`make views`) were
-  not written again for this layout.
+  twelve bench runs is the same as without it in every cycle (run V3,
+  and run V6 on the current RTL).
 
 Weaknesses found and not mended:
 
@@ -138,6 +120,12 @@ Weaknesses found and not mended:
   exits 0 either way; the sign-off reads the `BENCH PASS` line.
 - the bench's memory model, when holding completions, also holds
   writes.
+- the check of slew and load after routing puts a buffer half way along
+  a wire only where a row is free. On the top's `reg_rdata[17]` feed the
+  SRAM column left none, so the buffer sits beside the driver and the
+  slew was mended by routing the net again. A pin still over its limit
+  after three rounds is only warned about in the layout log, and the
+  sign-off's electrical check is then what fails.
 
 The slice met its mutant bars only with its own bench until run V2.
 The top's bench, which a release counts for the slice, now catches 27 of
@@ -170,17 +158,17 @@ The test command, which `.ci/run` calls, is
 
 It runs the sign-off command's lock, design, bench and mutant checks, the
 slice through global placement with its equivalence check, early sign-off
-of both levels, the four-state run and the slice's floorplan targets.
-From a clean clone it takes about 20 minutes (1,260 s in run C10 and
-1,189 s in run C11, against an aim of 20 minutes; 2,197 s in run C12 on six
-cores beside a sign-off run), most of it in the
-sign-off command's build of the bench, which runs four jobs whatever
-`-j` it is given.
-`make gds` builds both levels to GDS, `make views` writes the hand-off
-views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC), `make signoff`
-rebuilds everything from a clean build folder and runs the sign-off of
-both levels and the project's own checks, and `make model` runs the
-protocol models (outside CI; needs the `rumur` package).
+of both levels, the four-state run and the slice's floorplan targets. From
+a clean clone it takes about 20 minutes (1,260 s in run C10 and 1,189 s in
+run C11, against an aim of 20 minutes; 2,197 s in run C12 on six cores and
+1,397 s in run C13 on five, each beside a sign-off run), most of it in the
+sign-off command's build of the bench, which runs four jobs whatever `-j`
+it is given. `make gds` builds both levels to GDS, `make views` writes the
+hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC),
+`make signoff` rebuilds everything from a clean build folder and runs the
+sign-off of both levels and the project's own checks (117 minutes with
+`CORES=10` in run R7), and `make model` runs the protocol models (outside
+CI; needs the `rumur` package).
 
 ## Tools
 
