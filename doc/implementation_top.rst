@@ -690,14 +690,12 @@ found 0 violations and 0 shorts).
 
 After detailed routing, slew and capacitance are checked on a SPEF of
 the routed top from the open extractor that sign-off also runs, as at
-the slice (section 1.9), with the same 5% margin below each limit. The
-router's own extraction spreads a long wire's coupling along the wire,
-and read the feed of ``reg_rdata[17]``'s output buffer, 176 um up the
-west edge past the spill SRAMs beside two neighbours that it couples to,
-at 195 ps where the open extractor gives 330 ps against the 320 ps
-limit. The check puts a ``BUFx8`` on that feed, which finds its place by
-the driver, because the SRAM column leaves no row half way. With the
-net routed again, the worst slew in the top is 245.8 ps (run R7).
+the slice (section 1.9), with the same 5% margin below each limit. In
+the routed top the check adds one ``BUFx8``, on the feed of
+``reg_rdata[17]``'s output buffer, which runs 176 um up the west edge
+past the spill SRAMs. The SRAM column leaves no row half way, so the
+buffer stands by the driver and the net is routed again. The worst slew
+in the top is 245.8 ps (run R7).
 
 2.13 Results by stage
 ---------------------

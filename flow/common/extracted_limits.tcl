@@ -3,13 +3,11 @@
 # =====================================================================
 
 # The router's own extraction spreads a long wire's coupling along the
-# wire, while the open extractor that sign-off runs puts it at one node.
-# A long net beside busy neighbours can so pass here and fail sign-off
-# (the top's reg_rdata[17] feed read 195 ps here and 330 ps at sign-off,
-# against 320 ps). Slew and capacitance are therefore checked on the
-# open extractor's SPEF, with a margin below each limit, and every pin
-# over the margin gets a buffer half way along its wire, or at the
-# nearest free place.
+# wire, while the open extractor that sign-off runs puts it at one node,
+# so a long net beside busy neighbours can pass here and fail sign-off.
+# Slew and capacitance are therefore checked on the open extractor's
+# SPEF, with a margin below each limit, and every pin over the margin
+# gets a buffer half way along its wire, or at the nearest free place.
 set ::limits_dir $::env(RESULTS_DIR)/extracted_limits
 file mkdir $::limits_dir
 set ::limits_buffer BUFx8_ASAP7_75t_R
