@@ -12,8 +12,8 @@ hardened slice `ha_slice` and 18 SRAMs in all.
 
 ![creuse_ha, routed: four slices in a row, north and south bands, spill SRAMs in the west column](runs/creuse_ha_final.png)
 
-**Status: not signed off.** The figures below come from run R7, a `make
-signoff` of commit `4d0c244` from a clean clone (the later commits
+**Status: not signed off.** The figures below come from run R7, a
+`make signoff` of commit `4d0c244` from a clean clone (the later commits
 change only documents, comments, run records and the pending list). The
 slice gives SIGNOFF PASS. The top gives SIGNOFF OPEN: 28 checks pass,
 and its mutants stay open on their `tool:` row (25 of 30 against a bar
