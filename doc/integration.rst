@@ -216,7 +216,8 @@ run as follows:
 
 1. Set ``test_mode`` high and ``scan_en`` low with ``clk`` at 1.1765 ns,
    with no request in flight (interface 8).
-2. Raise ``bist_start``, or write ``START`` in ``BIST_CONTROL``.
+2. Raise ``bist_start`` (no earlier than interface 8 allows after a
+   reset), or write ``START`` in ``BIST_CONTROL``.
 3. Wait for ``bist_done`` to rise, about 2,600 cycles later.
 4. Read ``bist_fail``. When it is high, ``BIST_FAIL_MAP`` names the
    failing directory ways and spill SRAMs.

@@ -412,10 +412,13 @@ bist       0            1              ``clk`` 1.1765 ns, ``reg_clk`` 10 ns
 =========  ===========  =============  ============================
 
 Memory BIST starts on a rising edge of ``bist_start`` or a write of
-``START``, and only while ``test_mode`` is high and ``scan_en`` is low. It
-runs March C- on all 18 SRAMs at speed, clears ``READY``, and takes about
-2,600 cycles. ``bist_done`` then rises and stays high, with ``bist_fail``,
-until the next start or core reset. The directory and the spill store are
+``START``, and only while ``test_mode`` is high and ``scan_en`` is low.
+The block takes a rise of ``bist_start`` from the fourth rising edge of
+``clk`` after ``rst_n`` rises: ``bist_start`` must be low at the third,
+and a rise seen earlier starts nothing. BIST runs March C- on all 18
+SRAMs at speed, clears ``READY``, and takes about 2,600 cycles.
+``bist_done`` then rises and stays high, with ``bist_fail``, until the
+next start or core reset. The directory and the spill store are
 overwritten, so a core reset must follow before functional traffic.
 BIST is started only with no request in flight. A request in the block
 when BIST starts has an undefined outcome and is dropped by the core
