@@ -82,4 +82,5 @@ R7      creuse_ha   sign-off     +69.2      0           +9.0 FF   0          0  
 F8      both        own checks   +63 flat   0           +9 FF                                    ``r7_extracted_limits``
 C13     both        CI           n/a                                                             ``c13_ci_clean_clone``
 V6      creuse_ha   mutants      n/a                                                             ``v6_survivor_port_traces``
+C14     both        CI           n/a                                                             ``c14_ci_clean_clone``
 ======  ==========  ===========  =========  ==========  ========  =========  =====  ===========  ==============================

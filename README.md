@@ -80,7 +80,7 @@ in run R7, with the hand-off views.
 Open:
 
 - the top's mutants, 25 of 30 against 26 (runs T11 to T13, R1, R3 to R7,
-  CI runs C12 and C13), listed in `signoff/pending` as a fault of the
+  CI runs C12 to C14), listed in `signoff/pending` as a fault of the
   sign-off command (a `tool:` row). The check sets aside a mutant that a
   proof shows to change no output, but its proofs keep CPU limits of 20
   and 60 s that its `patience` setting does not multiply, although its
@@ -158,17 +158,18 @@ The test command, which `.ci/run` calls, is
 
 It runs the sign-off command's lock, design, bench and mutant checks, the
 slice through global placement with its equivalence check, early sign-off
-of both levels, the four-state run and the slice's floorplan targets. From
-a clean clone it takes about 20 minutes (1,260 s in run C10 and 1,189 s in
-run C11, against an aim of 20 minutes; 2,197 s in run C12 on six cores and
-1,397 s in run C13 on five, each beside a sign-off run), most of it in the
-sign-off command's build of the bench, which runs four jobs whatever `-j`
-it is given. `make gds` builds both levels to GDS, `make views` writes the
-hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC),
-`make signoff` rebuilds everything from a clean build folder and runs the
-sign-off of both levels and the project's own checks (117 minutes with
-`CORES=10` in run R7), and `make model` runs the protocol models (outside
-CI; needs the `rumur` package).
+of both levels, the four-state run and the slice's floorplan targets,
+against an aim of 20 minutes. From a clean clone it took 910 s on eleven
+cores in run C14, and 1,397 s on five cores beside a sign-off run in run
+C13. Most of the time goes to the sign-off command's mutants, whose bench
+build runs four jobs whatever `-j` it is given.
+
+`make gds` builds both levels to GDS, `make views` writes the hand-off
+views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC), `make signoff`
+rebuilds everything from a clean build folder and runs the sign-off of
+both levels and the project's own checks (117 minutes with `CORES=10` in
+run R7), and `make model` runs the protocol models (outside CI; needs the
+`rumur` package).
 
 ## Tools
 
