@@ -352,8 +352,9 @@ Where requests meet on one line or one resource the outcome is as follows.
 * An agent must take a Comp and its data, and return CompAck, without
   waiting for any other request, its own included. A request for a line
   that another request is evicting as a victim waits until that
-  request's CompAck, so an agent that held back the read data or the
-  CompAck would deadlock the line.
+  request's grant is ready, and a request for the line that it brings in
+  waits until its CompAck, so an agent that held back the read data or
+  the CompAck would deadlock the line.
 
 7. Resets
 =========

@@ -83,4 +83,5 @@ F8      both        own checks   +63 flat   0           +9 FF                   
 C13     both        CI           n/a                                                             ``c13_ci_clean_clone``
 V6      creuse_ha   mutants      n/a                                                             ``v6_survivor_port_traces``
 C14     both        CI           n/a                                                             ``c14_ci_clean_clone``
+V7      ha_slice    bench        n/a                                                             ``v7_slice_model_corrections``
 ======  ==========  ===========  =========  ==========  ========  =========  =====  ===========  ==============================

@@ -41,7 +41,7 @@ module slice_ref_model import ha_pkg::*; (
   localparam int SLOTS    = 96;
   localparam int WINDOW   = 6;
   localparam int QUIET    = 12;
-  localparam int DECISION = 3;
+  localparam int DECISION = 2;
 
   // Events seen in the last horizon cycles are undone in pessimistic views
   int horizon = WINDOW;
@@ -86,6 +86,7 @@ module slice_ref_model import ha_pkg::*; (
     bit        comp_sent;
     bit        ack_sent;
     int        end_cycle;
+    int        accept_cycle;
     bit        blocked;
     int        blocked_way;
     bit [1:0]  final_state;
@@ -192,44 +193,56 @@ module slice_ref_model import ha_pkg::*; (
   endfunction
 
   // A victim line is tracked until the evicting request leaves its
-  // tracker, unless +strict_victim asks for the CompAck of that request.
-  bit strict_victim;
-  initial strict_victim = $test$plusargs("strict_victim");
-
+  // tracker, since the response entry holds only the new line.
   function automatic int holder_of_line(input bit [33:0] line, input bit pessimistic);
     for (int s = 0; s < SLOTS; s++) begin
       if (tracking(s, pessimistic) && tx[s].line == line) return s;
-      if (tx[s].has_victim && tx[s].victim_line == line) begin
-        if (strict_victim ? tracking(s, pessimistic) : in_tracker(s, pessimistic)) return s;
-      end
+      if (tx[s].has_victim && tx[s].victim_line == line && in_tracker(s, pessimistic)) return s;
     end
     return -1;
   endfunction
 
-  // A retry names a holder that left inside the window
-  function automatic bit retry_fits(input bit [33:0] line, input verdict_t v);
+  // A retry names a holder that retired in cycle 6, 7 or 8: one of the
+  // line, or of the way after the pointer when every way was tracked
+  function automatic bit retry_fits(input request_t r, input verdict_t v);
+    bit [33:0] line = r.line;
+    int        set  = int'(set_of(r.line));
+    int        way  = (last_replaced + 1) % WAYS;
+    bit        full;
+    txn_t      t;
+
+    horizon = DECISION;
+    t = plan(r, 1);
+    full = holder_of_line(line, 1) < 0 && t.blocked;
+    horizon = WINDOW;
     for (int s = 0; s < SLOTS; s++) begin
-      if (tracking(s, 1) && (tx[s].line == line || (tx[s].has_victim && tx[s].victim_line == line))) begin
+      if (tracking(s, 1) && (tx[s].line == line || (tx[s].has_victim && tx[s].victim_line == line) ||
+                             (full && holds_way(s, set, way)))) begin
         if (!v.blocker[5]) begin
-          if ((tx[s].tracker < 0 || tx[s].tracker == int'(v.blocker[4:0])) && tx[s].moved_cycle >= cycle - horizon) return 1;
+          if ((tx[s].tracker < 0 || tx[s].tracker == int'(v.blocker[4:0])) && tx[s].moved_cycle >= cycle - DECISION) return 1;
           // A holder of unknown tracker may have left in a move not yet
           // matched to it, which the later Comp will settle.
           if (tx[s].tracker < 0 && tx[s].stage == 0) begin
             foreach (moves[m]) begin
-              if (moves[m].tracker == int'(v.blocker[4:0]) && moves[m].cycle >= cycle - horizon) return 1;
+              if (moves[m].tracker == int'(v.blocker[4:0]) && moves[m].cycle >= cycle - DECISION) return 1;
             end
           end
         end else begin
-          if (tx[s].stage == 1 && tx[s].entry == int'(v.blocker[3:0]) && !tx[s].live && tx[s].end_cycle >= cycle - horizon) return 1;
+          if (tx[s].stage == 1 && tx[s].entry == int'(v.blocker[3:0]) && !tx[s].live && tx[s].end_cycle >= cycle - DECISION) return 1;
         end
       end
     end
     return 0;
   endfunction
 
+  // A way left Invalid is written as zero, so it is free to fill at once.
+  function automatic bit holds_way(input int s, input int set, input int way);
+    return tx[s].has_way && tx[s].final_state != STATE_INVALID && tx[s].set == set && tx[s].way == way;
+  endfunction
+
   function automatic int holder_of_way(input int set, input int way, input bit pessimistic);
     for (int s = 0; s < SLOTS; s++) begin
-      if (tracking(s, pessimistic) && tx[s].has_way && tx[s].set == set && tx[s].way == way) return s;
+      if (tracking(s, pessimistic) && holds_way(s, set, way)) return s;
     end
     return -1;
   endfunction
@@ -444,11 +457,13 @@ module slice_ref_model import ha_pkg::*; (
     return 0;
   endfunction
 
-  function automatic bit tracker_taken(input int tracker, input int except);
+  // A move frees its tracker, which the holder can have taken only if it
+  // was accepted three cycles or more after the notice.
+  function automatic bit tracker_taken(input int tracker, input int holder);
     foreach (moves[m]) begin
-      if (moves[m].tracker == tracker) return 1;
+      if (moves[m].tracker == tracker && moves[m].cycle > tx[holder].accept_cycle - 3) return 1;
     end
-    return tracker_held(tracker, except);
+    return tracker_held(tracker, holder);
   endfunction
 
   function automatic int parked_move(input int entry);
@@ -463,7 +478,7 @@ module slice_ref_model import ha_pkg::*; (
   function automatic bit same(input judgement_t j, input verdict_t v);
     if (v.kind != j.kind) return 0;
     if (j.loose && v.blocker[5]) return parked_move(int'(v.blocker[3:0])) >= 0 && grant_ready(j.holder);
-    if (j.loose) return !tracker_taken(int'(v.blocker[4:0]), -1);
+    if (j.loose) return !tracker_taken(int'(v.blocker[4:0]), j.holder);
     return int'(v.blocker) == j.blocker;
   endfunction
 
@@ -501,6 +516,7 @@ module slice_ref_model import ha_pkg::*; (
     pending_t   p;
     judgement_t pessimistic;
     judgement_t optimistic;
+    judgement_t exact;
     bit         release_class;
     bit         good;
 
@@ -520,10 +536,15 @@ module slice_ref_model import ha_pkg::*; (
       return;
     end
 
+    // The line match of cycle 6 has taken every notice that arrived three
+    // cycles or more before the verdict, and no later one.
     pessimistic = judge(p.request, 1);
     optimistic  = judge(p.request, 0);
-    good = same(pessimistic, v) || same(optimistic, v);
-    if (!good && v.kind == VERDICT_RETRY) good = retry_fits(p.request.line, v);
+    horizon     = DECISION;
+    exact       = judge(p.request, 1);
+    horizon     = WINDOW;
+    good = same(pessimistic, v) || same(optimistic, v) || same(exact, v);
+    if (!good && v.kind == VERDICT_RETRY) good = retry_fits(p.request, v);
     if (!good) begin
       fail($sformatf("%s of line 0x%09h from agent %0d: verdict %0d blocker 0x%02h, expected %0d/0x%02h (or %0d/0x%02h)",
                      op_name(p.request.opcode), p.request.line, p.request.agent, v.kind, v.blocker,
@@ -561,6 +582,7 @@ module slice_ref_model import ha_pkg::*; (
                      op_name(r.opcode), r.line, t.set));
       return;
     end
+    t.accept_cycle = cycle;
     tx[s] = t;
     if (trace) begin
       $display("%0d model: %s line %09h way %0d victim %0d pointer %0d set %02h ways %09h/%0d %09h/%0d %09h/%0d %09h/%0d",

@@ -99,17 +99,14 @@ Open:
 
 Weaknesses found and not mended:
 
-- the slice bench's random run fails for some seeds that sign-off does
-  not run (`+seed=2` and `+seed=4` pass): with the four-state simulator
-  `+seed=4` fails under simulator seeds 1 and 3, and with the sign-off's
-  two-state simulator 24 of the seeds 1 to 60 fail. A diagnosis traced
-  these to the bench's reference model being stricter than the
-  specification (its retry check ignores a way-holder blocker, one
-  decision cycle is counted one late, final Invalid states are taken as
-  holders, and it compares an exact cycle-6 view), not to the RTL; a
-  corrected model passed all 116 four-state runs tried, but four
-  two-state seeds (12, 48, 80 and 99) still failed on blocker compares
-  that were not explained. The correction is not in the tree.
+- the slice bench's reference model still accepts, besides the exact
+  view of cycle 6, a view that undoes every retirement of the last six
+  cycles, which is looser than the specification. A slice that gave a
+  line refusal in place of a retry for a blocker retiring in cycle 6 was
+  found by the refusals run and by 10 of 100 random seeds (run V7).
+- under the four-state simulator the slice bench's random traffic
+  depends on the simulator's seed as well as on `+seed`, because part of
+  its draws run in a process that `+seed` does not seed (run V7).
 - the release test relies on the pipeline's timing: the first two
   releases share a set, so that the second's refusal reaches the top
   after the first has left the escape tracker.
