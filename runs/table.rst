@@ -84,4 +84,5 @@ C13     both        CI           n/a                                            
 V6      creuse_ha   mutants      n/a                                                             ``v6_survivor_port_traces``
 C14     both        CI           n/a                                                             ``c14_ci_clean_clone``
 V7      ha_slice    bench        n/a                                                             ``v7_slice_model_corrections``
+V8      ha_slice    bench        n/a                                                             ``v8_slice_model_notice_rule``
 ======  ==========  ===========  =========  ==========  ========  =========  =====  ===========  ==============================

@@ -363,7 +363,15 @@ module ha_slice_tb;
     bist_request    = 0;
   endfunction
 
+  // Each process has its own generator in a four-state simulator, so
+  // this one is seeded from +seed at its first edge as well.
+  bit driver_seeded = 0;
+
   always @(posedge clk) begin
+    if (!driver_seeded) begin
+      void'($urandom(seed + 1));
+      driver_seeded = 1;
+    end
     cycle <= cycle + 1;
     if (!rst) observe();
     req_valid      <= next_req_valid;

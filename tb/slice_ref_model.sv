@@ -138,6 +138,12 @@ module slice_ref_model import ha_pkg::*; (
   int error_total;
   int accept_total;
 
+  // Last retire notice of each entry, and when it can have been taken again
+  int tracker_notice  [TRACKERS];
+  int response_notice [RESPONSE_ENTRIES];
+  int response_taken  [RESPONSE_ENTRIES];
+  int set_accept      [SETS];
+
   assign errors   = error_total;
   assign accepted = accept_total;
 
@@ -512,10 +518,27 @@ module slice_ref_model import ha_pkg::*; (
   // ------------------------------------------------------------------
   // Verdicts
   // ------------------------------------------------------------------
+
+  // A tracker freed by its notice is taken again only by a request of the
+  // set that it blocks, accepted after the notice. A response entry is
+  // taken again by a tracker's move.
+  function automatic void check_notice(input bit [33:0] line, input verdict_t v);
+    int notice;
+    bit taken;
+    if (v.blocker[5]) begin
+      notice = response_notice[int'(v.blocker[3:0])];
+      taken  = response_taken[int'(v.blocker[3:0])] > notice;
+    end else begin
+      notice = tracker_notice[int'(v.blocker[4:0])];
+      taken  = set_accept[int'(set_of(line))] > notice;
+    end
+    if (notice >= 0 && notice < cycle && !taken) begin
+      fail($sformatf("line refusal of line 0x%09h names blocker 0x%02h, whose retire notice came at cycle %0d",
+                     line, v.blocker, notice));
+    end
+  endfunction
   function automatic void take_verdict(input verdict_t v);
     pending_t   p;
-    judgement_t pessimistic;
-    judgement_t optimistic;
     judgement_t exact;
     bit         release_class;
     bit         good;
@@ -527,6 +550,7 @@ module slice_ref_model import ha_pkg::*; (
     p = pending.pop_front();
     release_class = is_release(p.request.opcode);
 
+    if (v.kind == VERDICT_ACCEPT) set_accept[int'(set_of(p.request.line))] = cycle;
     if (p.restart) behind[release_class] = 0;
     if (behind[release_class]) begin
       if (v.kind != VERDICT_BEHIND || v.blocker != 0) begin
@@ -538,20 +562,21 @@ module slice_ref_model import ha_pkg::*; (
 
     // The line match of cycle 6 has taken every notice that arrived three
     // cycles or more before the verdict, and no later one.
-    pessimistic = judge(p.request, 1);
-    optimistic  = judge(p.request, 0);
-    horizon     = DECISION;
-    exact       = judge(p.request, 1);
-    horizon     = WINDOW;
-    good = same(pessimistic, v) || same(optimistic, v) || same(exact, v);
+    horizon = DECISION;
+    exact   = judge(p.request, 1);
+    horizon = WINDOW;
+    good = same(exact, v);
     if (!good && v.kind == VERDICT_RETRY) good = retry_fits(p.request, v);
     if (!good) begin
-      fail($sformatf("%s of line 0x%09h from agent %0d: verdict %0d blocker 0x%02h, expected %0d/0x%02h (or %0d/0x%02h)",
+      fail($sformatf("%s of line 0x%09h from agent %0d: verdict %0d blocker 0x%02h, expected %0d/0x%02h",
                      op_name(p.request.opcode), p.request.line, p.request.agent, v.kind, v.blocker,
-                     optimistic.kind, optimistic.blocker, pessimistic.kind, pessimistic.blocker));
+                     exact.kind, exact.blocker));
     end
 
-    if (v.kind == VERDICT_LINE) learn_blocker(p.request.line, v);
+    if (v.kind == VERDICT_LINE) begin
+      check_notice(p.request.line, v);
+      learn_blocker(p.request.line, v);
+    end
     if (v.kind != VERDICT_ACCEPT) begin
       behind[release_class] = 1;
       return;
@@ -785,6 +810,12 @@ module slice_ref_model import ha_pkg::*; (
   endfunction
 
   function automatic void take_retire(input retire_t r);
+    if (r.response_valid) response_notice[int'(r.response_index)] = cycle;
+    if (r.request_valid) begin
+      tracker_notice[int'(r.request_index)] = cycle;
+      if (r.moved_valid) response_taken[int'(r.moved_index)] = cycle;
+    end
+
     if (r.response_valid) begin
       int found = -1;
       for (int s = 0; s < SLOTS; s++) begin
@@ -896,6 +927,12 @@ module slice_ref_model import ha_pkg::*; (
         dir_owner[set][w]   = '0;
       end
     end
+    for (int e = 0; e < TRACKERS; e++) tracker_notice[e] = -1;
+    for (int e = 0; e < RESPONSE_ENTRIES; e++) begin
+      response_notice[e] = -1;
+      response_taken[e]  = -1;
+    end
+    for (int set = 0; set < SETS; set++) set_accept[set] = -1;
     last_replaced   = 0;
     behind[0]       = 0;
     behind[1]       = 0;

@@ -65,7 +65,10 @@ pin within 5% of its limit, because the router's own extraction reads
 long, strongly coupled nets faster than sign-off (run R7). A release
 refused for a full request pool is offered again as soon as the escape
 tracker is free; run `stream` of the bench fails on the previous RTL and
-passes on this one. The structure check's allowances name the reserved
+passes on this one. The slice bench's reference model judges every
+verdict on the exact view of cycle 6 and fails a line refusal that names
+a blocker after its retire notice, and its random traffic depends on
+`+seed` alone under both simulators (run V8). The structure check's allowances name the reserved
 and unused port bits one by one, and the flat timing check gives all 18
 SRAMs their 10% margin. The top's final global route ends with no edge
 over the reserve. The scan chains are stitched by clock gate, which took
@@ -99,14 +102,6 @@ Open:
 
 Weaknesses found and not mended:
 
-- the slice bench's reference model still accepts, besides the exact
-  view of cycle 6, a view that undoes every retirement of the last six
-  cycles, which is looser than the specification. A slice that gave a
-  line refusal in place of a retry for a blocker retiring in cycle 6 was
-  found by the refusals run and by 10 of 100 random seeds (run V7).
-- under the four-state simulator the slice bench's random traffic
-  depends on the simulator's seed as well as on `+seed`, because part of
-  its draws run in a process that `+seed` does not seed (run V7).
 - the release test relies on the pipeline's timing: the first two
   releases share a set, so that the second's refusal reaches the top
   after the first has left the escape tracker.
