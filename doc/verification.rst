@@ -250,7 +250,12 @@ crossings     every crossing in the final netlist has a listed scheme
 The slice is tested where it stands, by the top's bench. Its own bench
 (``ha_slice_tb``) counts towards the slice's mutant bars as well, but a
 release counts only the top's bench, which alone catches 27 of 30 and 18
-of 20 of the slice's mutants (runs V2 and S12).
+of 20 of the slice's mutants (runs V2 and S12). The slice bench drives
+the slice's ports as the top does and compares every verdict with a
+model of the slice boundary of specification 4. The model judges the
+request on its line and pools as they stood in cycle 6, accepts a retry
+only for a holder that retired in cycles 6 to 8, and fails a line
+refusal that names a blocker after that blocker's retire notice.
 
 The top's bench catches 25 of the top's 30 mutants over all modules, one
 short of the bar (runs T13, R3 and R4). The five survivors were each
