@@ -265,9 +265,12 @@ Three of them can change no port under any legal input: slice 0's ready
 after a BIST that starts in the last cycle of the directory clear, a
 term of slice 3's clock-gate busy flag, and slice 3's retire notice in
 the bands' wake. Bit 26 of the parity counter shows only after 2^26
-parity errors, which no run of the bench's length reaches. The fifth, a
-free flag one cycle late, can only delay the replay of a request refused
-for a full pool, whose timing the interface leaves free. The check would
+parity errors, which no run of the bench's length reaches. The fifth
+inverts tracker 8's free bit in slice 1 in the cycle after each accept.
+No allocation reads that bit then, because an accepted request leaves
+cycle 7 empty two cycles behind it, so the fault reaches only the pool
+status. It can only move the replay of a request refused for a full
+pool, whose timing the interface leaves free. The check would
 set aside a mutant that a proof shows to change no output, but on this
 top its proofs stop undecided at CPU limits that its patience setting
 does not raise (runs T12 and V5), so the miss is listed as a fault of

@@ -93,9 +93,10 @@ Open:
   redundant term of the bands' wake, the kind that a finished proof
   would be expected to set aside. Of the other three, one changes slice
   0's ready only when BIST starts in the last cycle of the directory
-  clear, after which no credit is ever returned, one moves the slice's
-  pool status by a cycle, which only retimes the replay of a refused
-  request, and one needs 2^26 parity events. The project's own check in
+  clear, after which no credit is ever returned, one inverts one
+  tracker's free bit in the cycle after each accept, when only the
+  slice's pool status reads it, which only retimes the replay of a
+  refused request, and one needs 2^26 parity events. The project's own check in
   its place: with each survivor switched on, every output port of the
   twelve bench runs is the same as without it in every cycle (run V3,
   and run V6 on the current RTL).
