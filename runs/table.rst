@@ -85,4 +85,5 @@ V6      creuse_ha   mutants      n/a                                            
 C14     both        CI           n/a                                                             ``c14_ci_clean_clone``
 V7      ha_slice    bench        n/a                                                             ``v7_slice_model_corrections``
 V8      ha_slice    bench        n/a                                                             ``v8_slice_model_notice_rule``
+C15     both        CI           n/a                                                             ``c15_ci_clean_clone``
 ======  ==========  ===========  =========  ==========  ========  =========  =====  ===========  ==============================

@@ -83,7 +83,7 @@ in run R7, with the hand-off views.
 Open:
 
 - the top's mutants, 25 of 30 against 26 (runs T11 to T13, R1, R3 to R7,
-  CI runs C12 to C14), listed in `signoff/pending` as a fault of the
+  CI runs C12 to C15), listed in `signoff/pending` as a fault of the
   sign-off command (a `tool:` row). The check sets aside a mutant that a
   proof shows to change no output, but its proofs keep CPU limits of 20
   and 60 s that its `patience` setting does not multiply, although its
