@@ -249,8 +249,8 @@ crossings     every crossing in the final netlist has a listed scheme
 
 The slice is tested where it stands, by the top's bench. Its own bench
 (``ha_slice_tb``) counts towards the slice's mutant bars as well, but a
-release counts only the top's bench, which alone catches 27 of 30 and 18
-of 20 of the slice's mutants (runs V2 and S12). The slice bench drives
+release counts only the top's bench, which alone catches 26 of 30 and 18
+of 20 of the slice's mutants (run R8). The slice bench drives
 the slice's ports as the top does and compares every verdict with a
 model of the slice boundary of specification 4. The model judges the
 request on its line and pools as they stood in cycle 6, accepts a retry

@@ -86,4 +86,7 @@ C14     both        CI           n/a                                            
 V7      ha_slice    bench        n/a                                                             ``v7_slice_model_corrections``
 V8      ha_slice    bench        n/a                                                             ``v8_slice_model_notice_rule``
 C15     both        CI           n/a                                                             ``c15_ci_clean_clone``
+R8      ha_slice    sign-off     +64.7      0           +17.8 FF  0          0      4,372        ``r8_clean_rebuild``
+R8      creuse_ha   sign-off     +69.2      0           +9.0 FF   0          0      8,338        ``r8_clean_rebuild``
+F9      both        own checks   +63 flat   0           +9 FF                                    ``r8_clean_rebuild``
 ======  ==========  ===========  =========  ==========  ========  =========  =====  ===========  ==============================

@@ -12,9 +12,9 @@ hardened slice `ha_slice` and 18 SRAMs in all.
 
 ![creuse_ha, routed: four slices in a row, north and south bands, spill SRAMs in the west column](runs/creuse_ha_final.png)
 
-**Status: not signed off.** The figures below come from run R7, a
-`make signoff` of commit `4d0c244` from a clean clone (the later commits
-change only documents, comments, run records and the pending list). The
+**Status: not signed off.** The figures below come from run R8, a
+`make signoff` of commit `07cfe46` from a clean clone (the later commits
+change only documents, run records and the pending list). The
 slice gives SIGNOFF PASS. The top gives SIGNOFF OPEN: 28 checks pass,
 and its mutants stay open on their `tool:` row (25 of 30 against a bar
 of 26), a fault of the sign-off command's proofs that the pending list
@@ -27,27 +27,27 @@ The customer's targets are compared below with the measured figures.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock | 850 MHz (1.1765 ns) at SS 0.63 V 100 C | setup +64.7 ps slice, +69.2 ps top, +63 ps flat with every SRAM at 10% | R7 |
-| Hold at SS and FF | no violation | +17.8 ps slice, +9.0 ps top (FF, shift mode, from `scan_en`), +9 ps flat (FF) | R7 |
+| Clock | 850 MHz (1.1765 ns) at SS 0.63 V 100 C | setup +64.7 ps slice, +69.2 ps top, +63 ps flat with every SRAM at 10% | R8 |
+| Hold at SS and FF | no violation | +17.8 ps slice, +9.0 ps top (FF, shift mode, from `scan_en`), +9 ps flat (FF) | R8 |
 | Throughput | one request per cycle at a 95-cycle round trip | 1.0000 requests per cycle | bench `workload` |
 | Latency | at most 12 cycles | 11 cycles | bench `latency` |
-| Cells | about 111,000 | 143,870 routed (4 x 24,483 slice, 45,938 top) | R7 |
+| Cells | about 111,000 | 143,870 routed (4 x 24,483 slice, 45,938 top) | R8 |
 | Request trackers | 16 to 32 | 32 | S1 |
-| SRAMs | 18 | 18 | R7 |
-| SLVT share | at most 28% | 3.4% of the routed block | R7 |
-| Idle cell power | at most 15% of full load | block 8.8% (1.822 of 20.790 mW) | R7 |
-| Static IR drop at peak | top 1.7%, slice 0.7% | top 0.66% VDD and 0.72% VSS, slice 0.36% and 0.34% | R7 |
-| Static IR drop at 1.25 times peak | 3% a rail, both levels | 1.27% VDD, 1.33% VSS, with maps in `runs/ir_*.png` | R7 |
-| Outline | 1.2:1, channels at most 12 um | 303.91 x 253.26 um (1.200:1), 11.02 um | R7 |
-| Starting utilization | 53% | 51.3% over the core | R7 |
-| Layers | slice M1 to M6, top M1 to M7, M8 and M9 power | as required | R7 |
-| Global-route overflow | none | slice 0, top 0 edges over the reserve | R7 |
-| DRC, LVS | clean | slice and top clean | R7 |
-| Slew and load | within the sign-off limits | slice and top clean, worst slew 245.8 ps in the top against 320 ps | R7 |
-| Scan | chains of at most 1,600 flops, flushed | 29 chains, longest 1,569, all flushed on the final netlists | R7 |
-| BIST | passes on the final netlists, fails on a planted fault | slice 2,566 and top 2,569 cycles, no fail; planted stuck bits found | R7, S8, T11 |
-| Mutants | 26 of 30, 14 of 20 | slice 28 and 19 (27 and 18 by the top's bench alone, as a release counts, run S12), top 25 and 19 (open) | R7, S12 |
-| Coverage | 90% of lines and branches | top 100% and 99.44%, slice 100% and 99.64% | R7 |
+| SRAMs | 18 | 18 | R8 |
+| SLVT share | at most 28% | 3.4% of the routed block | R8 |
+| Idle cell power | at most 15% of full load | block 8.8% (1.822 of 20.790 mW) | R8 |
+| Static IR drop at peak | top 1.7%, slice 0.7% | top 0.66% VDD and 0.72% VSS, slice 0.36% and 0.34% | R8 |
+| Static IR drop at 1.25 times peak | 3% a rail, both levels | 1.27% VDD, 1.33% VSS, with maps in `runs/ir_*.png` | R8 |
+| Outline | 1.2:1, channels at most 12 um | 303.91 x 253.26 um (1.200:1), 11.02 um | R8 |
+| Starting utilization | 53% | 51.3% over the core | R8 |
+| Layers | slice M1 to M6, top M1 to M7, M8 and M9 power | as required | R8 |
+| Global-route overflow | none | slice 0, top 0 edges over the reserve | R8 |
+| DRC, LVS | clean | slice and top clean | R8 |
+| Slew and load | within the sign-off limits | slice and top clean, worst slew 245.8 ps in the top against 320 ps | R8 |
+| Scan | chains of at most 1,600 flops, flushed | 29 chains, longest 1,569, all flushed on the final netlists | R8 |
+| BIST | passes on the final netlists, fails on a planted fault | slice 2,566 and top 2,569 cycles, no fail; planted stuck bits found | R8, S8, T11 |
+| Mutants | 26 of 30, 14 of 20 | slice 28 and 19 (26 and 18 by the top's bench alone, as a release counts), top 25 and 19 (open) | R8 |
+| Coverage | 90% of lines and branches | top 100% and 99.44%, slice 100% and 99.64% | R8 |
 
 ## What is closed and what is open
 
@@ -58,7 +58,7 @@ runs and a slice-level bench, two protocol models, constraints for the
 root gate in each slice and one for the top's bands) and a bump-fed
 grid, the slice's whole sign-off, also at the release bars, and the
 top's timing, electrical, clock, crossing, power, IR, DRC, LVS,
-equivalence and gate-level checks in every mode and corner (run R7).
+equivalence and gate-level checks in every mode and corner (runs R7 and R8).
 After routing, each level checks slew and capacitance again on the
 SPEF of the open extractor that sign-off also runs, and buffers every
 pin within 5% of its limit, because the router's own extraction reads
@@ -74,15 +74,15 @@ SRAMs their 10% margin. The top's final global route ends with no edge
 over the reserve. The scan chains are stitched by clock gate, which took
 the block's hold buffers from 18,326 to 4,132 (runs R2 and R4, counting
 the cells that hold repair added). The project's own checks pass on the
-final netlists of run R7: the four-state reset run, the scan flush
+final netlists of run R8: the four-state reset run, the scan flush
 through all 29 chains, BIST, flat timing across the hierarchy, SLVT
 share, idle against full-load power, the drop maps at 1.25 times peak,
 and the floorplan targets. `make signoff` ran whole from a clean clone
-in run R7, with the hand-off views.
+in runs R7 and R8, with the hand-off views.
 
 Open:
 
-- the top's mutants, 25 of 30 against 26 (runs T11 to T13, R1, R3 to R7,
+- the top's mutants, 25 of 30 against 26 (runs T11 to T13, R1, R3 to R8,
   CI runs C12 to C15), listed in `signoff/pending` as a fault of the
   sign-off command (a `tool:` row). The check sets aside a mutant that a
   proof shows to change no output, but its proofs keep CPU limits of 20
@@ -121,9 +121,9 @@ Weaknesses found and not mended:
   sign-off's electrical check is then what fails.
 
 The slice met its mutant bars only with its own bench until run V2.
-The top's bench, which a release counts for the slice, now catches 27 of
+The top's bench, which a release counts for the slice, now catches 26 of
 30 and 18 of 20 of the slice's mutants on its own, and the slice passes
-its sign-off at the release bars (runs S10 and S12).
+its sign-off at the release bars (runs S10, S12 and R8).
 
 ## RTL freeze and outline
 
